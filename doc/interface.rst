@@ -1,0 +1,295 @@
+Micrometer-ULRX interface
+=========================
+
+The block has two stream ports and one test port. Samples and configuration
+packets enter on a 64-bit AXI4-Stream in the ``rx_clk`` domain, and bins,
+acknowledges and drop reports leave on a 128-bit valid/ready stream in the
+``core_clk`` domain. You can verify the block from this page alone. The
+numeric scheme that turns samples into bins is given in the specification
+(section "Numeric scheme").
+
+Ports
+-----
+
+=====================  =====  ======  =========  ============================================
+Port                   Dir    Width   Clock      Function
+=====================  =====  ======  =========  ============================================
+``rx_clk``             in     1       (clock)    ingress clock, 491.52 MHz
+``rx_rst_n``           in     1       async      ingress reset, active low
+``s_axis_tvalid``      in     1       rx_clk     beat valid
+``s_axis_tready``      out    1       rx_clk     beat accepted when high with tvalid
+``s_axis_tdata``       in     64      rx_clk     two samples or one configuration word
+``s_axis_tuser``       in     9       rx_clk     carrier, flags and symbol number
+``s_axis_tlast``       in     1       rx_clk     last beat of a configuration packet
+``core_clk``           in     1       (clock)    core clock, 1.41 GHz
+``core_rst_n``         in     1       async      core reset, active low
+``bin_valid``          out    1       core_clk   egress beat valid
+``bin_ready``          in     1       core_clk   egress beat taken when high with valid
+``bin_data``           out    128     core_clk   two bins, or one acknowledge
+``bin_tag``            out    35      core_clk   bin indices, window and beat kind
+``test_mode``          in     1       static     test mode, 0 in functional operation
+``test_scan_en``       in     1       shift      scan enable
+``test_scan_in``       in     32      shift      scan chain inputs
+``test_scan_out``      out    32      shift      scan chain outputs
+``test_bist_start``    in     1       async      a rising edge starts the memory test
+``test_bist_done``     out    1       core_clk   memory test finished, held until next start
+``test_bist_fail``     out    1       core_clk   a memory failed, held until next start
+``test_bist_fail_id``  out    5       core_clk   first failing memory, held until next start
+=====================  =====  ======  =========  ============================================
+
+All stream signals are sampled on the rising edge of their clock. The ingress
+and egress outputs come straight from registers.
+
+Ingress beats
+-------------
+
+``s_axis_tuser`` has the same layout on every beat.
+
+=======  ==================  ===============================================
+Bits     Field               Meaning
+=======  ==================  ===============================================
+[2:0]    ``carrier``         carrier number, 0 to 7
+[3]      ``first``           sample beat: first beat of a symbol (start of
+                             symbol). Configuration beat: first beat of a
+                             packet
+[7:4]    ``symbol``          symbol number within the slot, 0 to 13, read
+                             only with ``first`` on a sample beat
+[8]      ``config``          1 for a configuration beat, 0 for a sample beat
+=======  ==================  ===============================================
+
+A sample beat carries two consecutive samples of one carrier. Sample 0 is
+the earlier one.
+
+=========  ===========================
+Bits       Field
+=========  ===========================
+[15:0]     sample 0, I (two's complement)
+[31:16]    sample 0, Q
+[47:32]    sample 1, I
+[63:48]    sample 1, Q
+=========  ===========================
+
+On a beat with ``first`` set, sample 0 is the first sample of the symbol,
+which is the first sample of its cyclic prefix. Symbol 0 of a slot has a
+176-sample cyclic prefix and every other symbol 144 samples, so a symbol is
+2,224 or 2,192 samples. ``s_axis_tlast`` is ignored on sample beats.
+
+With ``LANES`` = 1 the block serves carriers 0 to 3. Sample beats of carriers
+4 to 7 are then accepted and discarded, and configuration packets for them
+are refused.
+
+Configuration packets
+---------------------
+
+A configuration packet is a run of configuration beats. Its first beat has
+``first`` set and its last beat has ``s_axis_tlast`` set. The carrier is taken
+from ``s_axis_tuser[2:0]`` of the first beat. Configuration beats may be
+interleaved with sample beats of any carrier, but the beats of one packet
+must not be interleaved with another packet.
+
+The first beat is the header.
+
+=========  ==============  =============================================
+Bits       Field           Meaning
+=========  ==============  =============================================
+[7:0]      ``sequence``    returned in the acknowledge
+[8]        ``offsets``     an offset beat follows
+[9]        ``map``         four RB map beats follow
+[10]       ``steps``       a phase step beat follows
+[63:11]    reserved        must be 0
+=========  ==============  =============================================
+
+The tables follow in the order offsets, map, steps, and only those that the
+header names are present. The packet therefore has 1 + offsets + 4 x map +
+steps beats.
+
+==========  =========================================================
+Table       Layout
+==========  =========================================================
+offsets     group g offset in bits [16g+15:16g], signed, in samples,
+            legal range -512 to +511
+map         the four beats form one 256-bit word, first beat in bits
+            [63:0]. RB r (0 to 105) belongs to the group in bits
+            [2r+1:2r]. Bits [255:212] must be 0
+steps       group g phase-ramp step in bits [16g+15:16g], unsigned,
+            in units of 2 pi / 65,536 radians per subcarrier
+==========  =========================================================
+
+A packet is refused, and changes nothing, when a reserved bit is set, an
+offset lies outside -512 to +511, its carrier is not served, or its length
+disagrees with its header (``s_axis_tlast`` early or late). A beat with
+``first`` set in the middle of a packet refuses the open packet and starts a
+new one. Configuration beats that arrive while no packet is open and that do
+not have ``first`` set are discarded without an acknowledge, which is what
+happens to the rest of a packet cut by a reset.
+
+An accepted packet changes the carrier's pending configuration. The pending
+configuration applies from the carrier's next start of symbol, that is from
+the first sample beat with ``first`` set that follows the packet's last beat
+in the stream. Tables that a packet does not carry keep their pending values.
+After a reset every carrier has all offsets 0, all RBs in group 0 and all
+steps 0.
+
+Every packet that reaches its last beat, or is cut by a new first beat, is
+answered by one acknowledge beat on egress.
+
+Windows
+-------
+
+For each symbol of a served carrier and each group g that has at least one
+RB in that symbol's map, the block cuts one window of 2,048 samples that
+starts at sample S + CP + offset(g), where S is the symbol's first sample and
+CP its cyclic prefix length. The window is transformed, and bin b (0 to
+2,047) is kept when its signed subcarrier index k (b for b < 1,024, else
+b - 2,048) lies in the used band -636 <= k <= 635 and RB (k + 636) / 12
+(rounded down) belongs to group g. The kept bins are rotated by the group's
+phase step and sent. A window always uses the offsets, map and step of its
+own symbol.
+
+Windows are released when their last sample has been written into the
+history, and issued to the two lanes in release order. A window is dropped,
+and reported on egress, when it cannot be sent with its own samples and
+configuration:
+
+======  ===============  ====================================================
+Kind    Name             Cause
+======  ===============  ====================================================
+8       deadline         not issued before its first sample would be
+                         overwritten (2,048 samples after its release)
+9       overtaken        its lane was stalled by egress backpressure and the
+                         history writer reached a word that the lane had not
+                         read yet
+10      before start     it reaches back before the sample at which its
+                         carrier's stream last started
+11      expired          not issued before the start of the symbol after next
+                         (symbol n + 2), when its configuration set is reused
+12      restart          pending when its carrier's stream restarted
+======  ===============  ====================================================
+
+A carrier's stream restarts after either reset, after a memory test, when
+two starts of symbol are not 2,192 or 2,224 samples apart, and when no
+sample beat of the carrier has arrived for more than 65,536 ``core_clk``
+cycles. None of a dropped window's bins has left when it is dropped, and it
+sends no final beat.
+
+Egress beats
+------------
+
+Every egress beat has a ``bin_tag``.
+
+=========  =============  ===================================================
+Bits       Field          Meaning
+=========  =============  ===================================================
+[10:0]     ``index0``     bin index b of bin 0
+[21:11]    ``index1``     bin index b of bin 1
+[22]       ``valid0``     bin 0 is present
+[23]       ``valid1``     bin 1 is present (only with bin 0 present)
+[26:24]    ``carrier``    carrier of the window or acknowledge
+[30:27]    ``symbol``     symbol number of the window
+[32:31]    ``group``      group of the window
+[33]       ``final``      last beat of the window
+[34]       ``ack``        acknowledge or drop report, not bins
+=========  =============  ===================================================
+
+A bin beat carries two bins of one window. Each bin is 32-bit I in its low
+half and 32-bit Q in its high half (bin 0 in ``bin_data[63:0]``, bin 1 in
+``bin_data[127:64]``), two's complement, on the scale of the plain DFT sum
+of the input samples. Bins leave in the FFT's bit-reversed order, and only
+kept bins are sent. Every window sends exactly one final beat, when FFT
+output position 2,047 passes the selector. The final beat carries the
+window's last kept bins, or no bin at all when they have already left. Two
+windows on one lane that follow each other without backpressure therefore
+send their final beats exactly 2,048 cycles apart.
+
+An acknowledge beat has ``ack`` set, ``final``, ``valid0`` and ``valid1``
+clear, and ``carrier`` set. Its ``bin_data`` holds:
+
+=========  =============  ===================================================
+Bits       Field          Meaning
+=========  =============  ===================================================
+[7:0]      ``sequence``   the packet's sequence number (0 for a drop report)
+[11:8]     ``kind``       0 accepted, 1 offset out of range, 2 bad length,
+                          3 reserved bit set or carrier not served, 8 to 12
+                          window dropped (table above)
+[31:16]    ``drops``      dropped windows since reset, wrapping at 65,536
+[127:32]   reserved       0
+=========  =============  ===================================================
+
+A drop report also sets ``symbol`` and ``group`` of the dropped window.
+
+Ordering and contention
+-----------------------
+
+* The beats of one window leave in order, and windows of one lane leave in
+  issue order. Beats of the two lanes interleave in an order that is free.
+* Acknowledges and drop reports go ahead of bin beats that are waiting in
+  the same cycle. Their order among themselves is the order of their
+  causes.
+* A packet whose last beat is ahead of a start-of-symbol beat of its carrier
+  in the stream applies at that start of symbol. Two packets before one
+  start of symbol apply together, the later one's tables winning.
+* Both lanes may read one history bank. A window's first two words win over
+  streaming reads, streaming reads win over writes, and lane 0 wins over
+  lane 1 among equals. A lost arbitration never leaves a lane without a
+  sample.
+* The scheduler issues at most one window in a cycle. Two windows that
+  would start on one bank in the same cycle are issued one cycle apart.
+
+Resets
+------
+
+Each reset pin is synchronized into both clock domains, in assertion and in
+release. The stream ports are closed from registers one cycle before the
+logic behind them enters reset, and open one cycle after it leaves reset, so
+no transfer is accepted or offered while that logic is in reset.
+
+===================  =====================================================
+Reset                Effect
+===================  =====================================================
+``core_rst_n`` alone  the core domain and the ingress FIFO are reset.
+                     ``bin_valid`` falls and all windows, acknowledges and
+                     configurations are lost. ``s_axis_tready`` is low while
+                     the FIFO is in reset. Every carrier's stream restarts.
+``rx_rst_n`` alone    the ingress receiver and the ingress FIFO are reset,
+                     and beats in the FIFO are lost. The core keeps running
+                     and keeps every window already issued to a lane. Every
+                     carrier's stream restarts and an open configuration
+                     packet is abandoned without an acknowledge.
+both                 everything is reset
+===================  =====================================================
+
+A reset pin must stay low for at least 32 ``rx_clk`` cycles (65.1 ns) with
+both clocks running. After both pins are high, the first beat can be
+accepted and the first egress beat offered within 16 ``rx_clk`` cycles.
+
+Memory test
+-----------
+
+A rising edge on ``test_bist_start`` (synchronized inside) starts a March
+C- test of all 26 SRAMs at the functional clock. The block first stops
+issuing windows and lets the lanes and egress finish every window already
+issued, then tests the memories one at a time, and then restarts every
+carrier's stream. ``test_bist_done`` and ``test_bist_fail`` fall at the
+start, and ``test_bist_done`` rises at the end. ``test_bist_fail`` and
+``test_bist_fail_id`` then hold the result until the next start.
+
+============  ==========================================
+Memory id     Memory
+============  ==========================================
+0 to 15       history bank 2 x carrier + word parity
+16 + 5 x l    lane l stage-1 delay line (256x128)
+17 + 5 x l    lane l stage-2 delay line (256x64)
+18 + 5 x l    lane l stage-3 delay line (128x64)
+19 + 5 x l    lane l stage-4 delay line (register file)
+20 + 5 x l    lane l stage-5 delay line (register file)
+============  ==========================================
+
+Scan
+----
+
+In scan shift ``test_mode`` and ``test_scan_en`` are 1, both clocks run at
+200 MHz and every clock gate is open. There are 32 chains from
+``test_scan_in[i]`` to ``test_scan_out[i]``. Chain 0 holds the ``rx_clk``
+flip-flops and chains 1 to 31 the ``core_clk`` flip-flops. The first stages
+of synchronizers are not in a chain. In functional operation ``test_mode``
+and ``test_scan_en`` must be 0 and ``test_scan_out`` is 0.
