@@ -147,15 +147,16 @@ phase step and sent. A window always uses the offsets, map and step of its
 own symbol.
 
 Windows are released when their last sample has been written into the
-history, and issued to the two lanes in release order. A window is dropped,
+history, and issued to the lanes in release order. A window is dropped,
 and reported on egress, when it cannot be sent with its own samples and
 configuration:
 
 ======  ===============  ====================================================
 Kind    Name             Cause
 ======  ===============  ====================================================
-8       deadline         not issued before its first sample would be
-                         overwritten (2,048 samples after its release)
+8       deadline         not issued before its first word would be
+                         overwritten (2,048 to 2,056 samples after its
+                         release)
 9       overtaken        its lane was stalled by egress backpressure and the
                          history writer reached a word that the lane had not
                          read yet

@@ -69,8 +69,12 @@ so the queue is first in, first out.
 A window is dropped (interface specification, section "Windows") at these
 points:
 
-* before start: at arming, when s0 lies before the sample at which the
-  carrier's stream last started;
+* before start: at arming, when s0 lies before the sample R at which the
+  carrier's stream last started. Each carrier keeps R and a flag that is set
+  at the restart and cleared once its counter has passed R + 4,096, after
+  which its whole history is newer than R. Only while the flag is set are
+  windows compared with R, as (s0 - R) mod 2^20 >= 2^19, so the counter's
+  wrap-around never drops a window;
 * deadline: when the writer writes the word that overwrites the window's
   first word (word s0 / 8) while the window is not issued;
 * overtaken: when the writer writes the word that overwrites the next word

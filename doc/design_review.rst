@@ -1,0 +1,171 @@
+Micrometer-ULRX design review
+=============================
+
+The plan was reviewed against the requirements by working concrete cases
+through it, and then fixed. Rows 1 to 16 come from the first reading of the
+plan and rows 17 to 20 from a second reading of the fixed plan. Every fix is
+part of the specification, the interface specification or the floorplan,
+clocking and power document. The runs named below are runs of the top-level
+testbench or of the layout flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 8 36 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 1
+     - Offsets of +1,000 to +1,023 and a packet every symbol: the last
+       windows of symbol n start after symbol n + 2's configuration
+       applies and are selected and rotated with it.
+     - serious
+     - Every window uses its own symbol's configuration. The store keeps the
+       pending set and the last two applied sets, offsets are bounded (row 4)
+       and the lane copies mask and step at issue.
+     - offsets run (offsets at +511, a packet every symbol, late starts,
+       bins against the model)
+   * - 2
+     - Two windows of one carrier issued to both lanes 16 samples apart
+       want one bank in the same cycle, and the loser stalls all SDF stages.
+     - serious
+     - One-word look-ahead register per lane, priority first two words over
+       streaming reads over writes, and two windows that would start on one
+       bank in one cycle are issued a cycle apart.
+     - bank collision run (starts 16 apart, offsets 0 to 7) and the lane
+       unit test's no-idle assertion
+   * - 3
+     - Stages at the middle with their SRAMs 180 to 290 um away put about
+       1,650 every-cycle loop wires into the band beside the crossbar.
+     - serious
+     - Each FFT stage sits beside its own SRAM. Only the 32-bit sample
+       stream crosses, one cycle from the funnel to the lane.
+     - first placed trial run (congestion map, lane paths)
+   * - 4
+     - All 32 groups step from +1,023 to -1,024 between two symbols:
+       64 windows release within 145 samples and 14 are dropped.
+     - serious
+     - Offsets limited to -512 to +511, so the largest step is 1,023.
+       Out-of-range packets are refused with kind 1.
+     - backlog run (every group steps +511 to -512, no window missed) and
+       configuration run (+512 refused)
+   * - 5
+     - ``core_rst_n`` alone with a beat every ``rx_clk`` cycle: 2 to 3 beats
+       enter a FIFO whose read side is in reset, and the pointers disagree.
+     - serious
+     - Each reset pin is synchronized into both domains. The FIFO is held in
+       reset while either reset is asserted, its read side released last.
+     - reset run (each reset alone in mid-traffic, at its minimum length,
+       in each cycle of a pointer transfer, access right after release)
+   * - 6
+     - ``bin_ready`` low for about 175 cycles after a late issue lets the
+       writer overwrite a word the lane has not read, and the window was
+       sent as valid.
+     - serious
+     - The writer's word is compared with each lane's next word. An
+       overtaken window is dropped and reported (kind 9).
+     - backpressure run (``bin_ready`` low for 200 cycles after a late
+       issue, and for a whole symbol)
+   * - 7
+     - After reset, a memory test or a pause, a window with a negative
+       offset covers samples never written, or from two times.
+     - serious
+     - Each carrier records where its stream last started. Earlier windows
+       are dropped (kind 10), and the listed events restart the stream.
+     - restart run (negative offsets after reset and after the memory test,
+       a carrier paused for two symbols)
+   * - 8
+     - The 80 x 155 um region below the keep-out cannot hold the ten lane
+       SRAMs and about 60,000 lane cells.
+     - serious
+     - The lanes also take the band east of the middle.
+     - first placed trial run (regions and their utilization)
+   * - 9
+     - A cut east of the middle carried about 2,280 nets against 2,441 M4
+       and M6 tracks.
+     - serious
+     - Columns join in pairs before the middle (512 crossbar nets a side),
+       and the SDF loops stay local.
+     - first placed trial run (global-route overflow, band congestion)
+   * - 10
+     - The keep-out removes the VSS bump at (425, 175), and the region below
+       it draws VSS from up to 80 um away. The SRAMs alone drop about 13 mV
+       there at 1.25 times the workload.
+     - serious
+     - M8 straps of each net at a 25 um pitch, an added VSS M8 strap along
+       the keep-out's lower edge tied to the M9 straps that cross it, and
+       bumps fed over their pads.
+     - IR run (map per rail, worst instance beside the keep-out)
+   * - 11
+     - ``window_cycles`` from final beats jittered by up to 255 cycles, and
+       groups with no RB had no final beat.
+     - minor
+     - Every window ends with one final beat at FFT position 2,047. Groups
+       with no RB get no window.
+     - workload run (``window_cycles``)
+   * - 12
+     - The block exponent chosen at issue depended on queue time.
+     - minor
+     - The exponent is chosen at release.
+     - backlog run (queued windows, bins against the model)
+   * - 13
+     - The rotator's k had no sign, so the lower half-band came out
+       rotated by exp(j 2,048 step).
+     - minor
+     - k is the signed subcarrier index.
+     - configuration run (nonzero steps, bins of both half-bands against
+       the model)
+   * - 14
+     - BIST pins in ``func`` at 40% of 5 ns gave -1.3 ns against
+       ``core_clk``.
+     - minor
+     - ``test_bist_start`` is synchronized, done and fail are held levels,
+       and the pins are asynchronous in ``func`` with a written reason.
+     - memory test run and sign-off timing in both modes
+   * - 15
+     - The read budget was about 40 ps generous, and the select path was not
+       budgeted.
+     - minor
+     - Budget recomputed to 366 ps after derate, LVT crossbar, select path
+       budgeted, advance counted at 30 ps.
+     - first placed trial run (read paths at SS) and sign-off timing
+   * - 16
+     - The cell estimate was low (crossbar about 11,000, configuration store
+       about 7,600 flops).
+     - minor
+     - Estimate by unit raised to about 100,000 with two lanes. Synthesis
+       decides ``LANES``.
+     - first synthesis run (cell count by unit)
+   * - 17
+     - Egress backpressure holds the queue past symbol n + 2, so a window of
+       symbol n is issued after its configuration set was reused.
+     - serious
+     - The start of symbol n + 2 is a second issue deadline for windows of
+       symbol n. They are dropped as expired (kind 11).
+     - backpressure run (``bin_ready`` low for a whole symbol, kind 11
+       reports, no bins with a wrong configuration)
+   * - 18
+     - Asynchronous reset assertion reaches running logic and both stream
+       ports in mid-cycle.
+     - serious
+     - Assertion is synchronized as well as release, and the ports are closed
+       from registers a cycle before the logic enters reset.
+     - reset run (random start state, each reset alone and together, in each
+       cycle of a transfer)
+   * - 19
+     - After a reset in mid-packet the rest of a configuration packet was
+       parsed as a new packet.
+     - serious
+     - Configuration beats carry a first-beat flag (``tuser[3]``), and beats
+       are discarded until one arrives.
+     - configuration run (``rx_rst_n`` in mid-packet, then a full packet)
+   * - 20
+     - Starting the memory test during traffic corrupted windows already in
+       the FFT.
+     - serious
+     - Issue stops, issued windows finish and leave, and then the memories
+       are tested.
+     - memory test run (started during the workload, every issued window
+       sent whole)
