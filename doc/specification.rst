@@ -42,7 +42,11 @@ History
 -------
 
 Each carrier has a 20-bit sample counter that is cleared by a core reset
-and by the end of a memory test, and counts every sample written. Sample s
+and by the end of a memory test, and counts every sample written. When an
+ingress reset ends, every carrier's counter moves up to the next multiple of
+64 and its partial word is discarded, because beats in the FIFO were lost.
+The restarted stream then begins on a segment boundary, and no segment holds
+samples from both sides of the restart. Sample s
 (the counter value when it was written) lives at address a = s mod 4,096.
 Word w = s / 8 (absolute, rounded down) holds samples 8w to 8w + 7, sample j
 of the word in bits [32j+31:32j] as Q in the upper and I in the lower 16
@@ -61,8 +65,11 @@ Windows
 For symbol n of carrier c with first sample S, the window of group g starts
 at sample s0 = S + CP + offset(g) and ends at s0 + 2,047. It is armed at the
 start of symbol when g has at least one RB in the map that applies there.
-It is released in the cycle in which the word that holds sample s0 + 2,047
-is written, and joins the release queue. Because all windows have one
+It is released when the last segment that holds one of its samples is
+complete, that is when the word that holds that segment's last sample is
+written, and then joins the release queue. The release thus waits up to 63
+samples after the window's last sample, so that its exponent covers whole
+segments. Because all windows have one
 length and all carriers one sample rate, release order is deadline order,
 so the queue is first in, first out.
 
@@ -244,6 +251,14 @@ Lane l to ``history_crossbar``
     in the next cycle (combinational from the bank outputs, to be captured
     by the lane at the end of that cycle).
 
+The crossbar drives each bank's enable, write, row and the shared write
+data combinationally from the registered requests of the lanes and the
+writer, through its arbitration. The bank samples them at the end of the
+grant cycle, and its word reaches the lane's capture register at the end of
+the next cycle. The SRAM clock pins are therefore taken from the tree ahead
+of the register leaves, to give the 50 ps input hold (see the floorplan
+document, section "SRAM clock advance").
+
 ``history_writer`` to ``history_crossbar``
     ``bank_write_request``, ``bank_write_bank[3:0]``, ``bank_write_row[7:0]``,
     ``bank_write_data[255:0]`` held until ``bank_write_grant`` (same cycle).
@@ -265,3 +280,39 @@ Memory test
     and compares the read data that the history crossbar (for banks 0 to
     15, through lane 0's read path) or the lane returns. ``bist_end`` then
     restarts every carrier's stream.
+
+Quantization
+------------
+
+The reference model measures the signal-to-quantization-noise ratio (SQNR)
+of the sent bins against a double-precision DFT of the same 16-bit samples.
+Every window keeps all 106 RBs, so the figures cover the 1,272 bins of the
+used band. The SQNR is the band's signal energy over its error energy,
+summed over 64 windows, each with its own exponent from the block exponent
+rule. Before the rotator, the FFT output is put on the output scale without
+rotation. After it, the sent bins are compared with the DFT rotated by
+exactly 2 pi x step x k / 65,536, with a random step for every window. You
+can repeat a row by running its command in the top folder of the
+repository.
+
+==================  ========  =======  =======  ================================================================
+Input               Exponent  Before   After    Command
+==================  ========  =======  =======  ================================================================
+random, full scale  -1        48.3 dB  45.5 dB  ``python3 model/ulrx_model.py --sqnr full --windows 64 --seed 1``
+random, -20 dB      2         46.4 dB  44.3 dB  ``python3 model/ulrx_model.py --sqnr m20 --windows 64 --seed 1``
+random, -40 dB      5         44.5 dB  42.9 dB  ``python3 model/ulrx_model.py --sqnr m40 --windows 64 --seed 1``
+single tone         0         61.3 dB  49.1 dB  ``python3 model/ulrx_model.py --sqnr tone --windows 64 --seed 1``
+==================  ========  =======  =======  ================================================================
+
+Random input is uniform over the full 16-bit range, or over -3,277 to
+3,276 and -328 to 327 for -20 dB and -40 dB, on I and Q independently. The
+tone sits on a random bin of the used band with amplitude 16,383 and a
+random phase. The block exponent holds the SQNR within 4 dB over the 40 dB
+of input level. The loss that remains comes from the window's peak landing
+anywhere between 8,192 and 16,383 after scaling. The rotator costs about 2 dB on random input and
+12 dB on a tone. Its 1,024-entry table rounds the phase down to a multiple
+of 2 pi / 1,024, so a strong bin carries a phase error of up to 6.1 mrad.
+
+``python3 model/ulrx_model.py --selftest`` checks the transform against the
+DFT for these and harder inputs (an impulse, all samples at -32,768, a
+full-scale square tone) and checks that no value leaves 16 bits.
