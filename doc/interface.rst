@@ -244,20 +244,20 @@ release. The stream ports are closed from registers one cycle before the
 logic behind them enters reset, and open one cycle after it leaves reset, so
 no transfer is accepted or offered while that logic is in reset.
 
-===================  =====================================================
-Reset                Effect
-===================  =====================================================
-``core_rst_n`` alone  the core domain and the ingress FIFO are reset.
-                     ``bin_valid`` falls and all windows, acknowledges and
-                     configurations are lost. ``s_axis_tready`` is low while
-                     the FIFO is in reset. Every carrier's stream restarts.
-``rx_rst_n`` alone    the ingress receiver and the ingress FIFO are reset,
-                     and beats in the FIFO are lost. The core keeps running
-                     and keeps every window already issued to a lane. Every
-                     carrier's stream restarts and an open configuration
-                     packet is abandoned without an acknowledge.
-both                 everything is reset
-===================  =====================================================
+=====================  ===================================================
+Reset                  Effect
+=====================  ===================================================
+``core_rst_n`` alone   the core domain and the ingress FIFO are reset.
+                       ``bin_valid`` falls and all windows, acknowledges and
+                       configurations are lost. ``s_axis_tready`` is low while
+                       the FIFO is in reset. Every carrier's stream restarts.
+``rx_rst_n`` alone     the ingress receiver and the ingress FIFO are reset,
+                       and beats in the FIFO are lost. The core keeps running
+                       and keeps every window already issued to a lane. Every
+                       carrier's stream restarts and an open configuration
+                       packet is abandoned without an acknowledge.
+both                   everything is reset
+=====================  ===================================================
 
 A reset pin must stay low for at least 32 ``rx_clk`` cycles (65.1 ns) with
 both clocks running. After both pins are high, the first beat can be

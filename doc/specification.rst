@@ -99,8 +99,8 @@ Block exponent
 --------------
 
 Every window is scaled by one exponent, chosen at release. The peak of a
-segment is the largest of |I| and |Q| over its 64 samples (|-32,768| is
-32,768). The window's peak is the largest segment peak over all segments that
+segment is the largest of the magnitudes of I and Q over its 64 samples (the
+magnitude of -32,768 is 32,768). The window's peak is the largest segment peak over all segments that
 hold at least one of its samples, so up to 33 segments. The exponent e is the
 largest integer in -1 to 14 for which peak x 2^e <= 16,383, and -1 when
 the peak exceeds 16,383. A peak of 0 gives 14. It is carried as the 4-bit
@@ -172,7 +172,10 @@ writes the table modules of the RTL.
 Beat packing
     A lane gathers its kept bins in pairs, in position order. A beat is sent
     when two bins are gathered, and at position 2,047, which sends the final
-    beat with the bins still gathered (none, one or two).
+    beat with the bins still gathered. A group holds whole RBs of 12 bins,
+    so the final beat carries two bins when RB 52 (k = -12 to -1, which
+    holds position 2,047) is in the group, and none otherwise. The index and
+    data fields of an absent bin are 0.
 
 Lanes
 -----
@@ -240,7 +243,11 @@ Ingress FIFO to core
     ``issue_symbol[3:0]``, ``issue_start[19:0]`` (s0),
     ``issue_exponent[3:0]``, ``issue_mask[105:0]``, ``issue_step[15:0]``.
     The lane gives ``lane_ready`` (it accepts an issue this cycle) and
-    ``lane_idle`` (no window in the lane). The scheduler drives ``kill``
+    ``lane_idle`` (no window in the lane). Once high, ``lane_ready`` stays
+    high until the lane takes an issue, because the scheduler registers its
+    decision. A window issued at least 16 cycles before the current window's
+    last input slot starts with no idle input cycle. ``next_word`` moves on
+    when a read of it is granted. The scheduler drives ``kill``
     for an overtaken window, comparing each write with the lane's
     ``next_carrier[2:0]``, ``next_word[16:0]`` and ``next_active``.
 
@@ -309,9 +316,10 @@ Random input is uniform over the full 16-bit range, or over -3,277 to
 tone sits on a random bin of the used band with amplitude 16,383 and a
 random phase. The block exponent holds the SQNR within 4 dB over the 40 dB
 of input level. The loss that remains comes from the window's peak landing
-anywhere between 8,192 and 16,383 after scaling. The rotator costs about 2 dB on random input and
-12 dB on a tone. Its 1,024-entry table rounds the phase down to a multiple
-of 2 pi / 1,024, so a strong bin carries a phase error of up to 6.1 mrad.
+anywhere between 8,192 and 16,383 after scaling. The rotator costs about
+2 dB on random input and 12 dB on a tone. Its 1,024-entry table rounds the
+phase down to a multiple of 2 pi / 1,024, so a strong bin carries a phase
+error of up to 6.1 mrad.
 
 ``python3 model/ulrx_model.py --selftest`` checks the transform against the
 DFT for these and harder inputs (an impulse, all samples at -32,768, a
