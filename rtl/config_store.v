@@ -28,6 +28,7 @@ module config_store #(
     input  [1:0]   drop_group,
     input  [3:0]   drop_symbol,
     output         drop_ready,
+    input          drop_lost,
 
     output         report_valid,
     output [127:0] report_data,
@@ -62,14 +63,15 @@ module config_store #(
     assign config_ready = room;
     assign drop_ready   = room;
 
-    // Beat fields
-    wire        take          = beat_valid & room & beat_data[72];
-    wire [63:0] word          = beat_data[63:0];
-    wire [2:0]  beat_carrier  = beat_data[66:64];
+    // Beat fields. A beat that meets rx_reset belongs to the abandoned packet.
+    wire        take         = beat_valid & room & beat_data[72] & ~rx_reset;
+    wire [63:0] word         = beat_data[63:0];
+    wire [2:0]  beat_carrier = beat_data[66:64];
+    wire        beat_first   = beat_data[67];
+    wire        beat_last    = beat_data[73];
+
     wire [3:0]  unused_beat_bits    = beat_data[71:68];
     wire [2:0]  unused_carrier_bits = lookup_carrier;
-    wire        beat_first    = beat_data[67];
-    wire        beat_last     = beat_data[73];
 
     // Parser state
     reg        packet_open;
@@ -270,8 +272,8 @@ module config_store #(
             wire [2:0]         pending_clk;
             reg  [39:0]        offsets_q;
             reg  [3:0]         groups_q;
-            reg  [MAP_BITS-1:0] map_q;
-            reg  [63:0]        steps_q;
+            reg  [MAP_BITS-1:0] map_n;
+            reg  [63:0]        steps_n;
 
             clock_gate u_offsets_gate (
                 .clk         (clk),
@@ -298,13 +300,16 @@ module config_store #(
                 offsets_q <= stage_offsets;
             end
 
+            // Hold map and steps inverted. The kit's flops have only an
+            // inverted output, so each copy along staging, pending and
+            // applied then needs no inverter.
             always @(posedge pending_clk[1]) begin
-                map_q    <= stage_map;
+                map_n    <= ~stage_map;
                 groups_q <= stage_groups;
             end
 
             always @(posedge pending_clk[2]) begin
-                steps_q <= stage_steps;
+                steps_n <= ~stage_steps;
             end
 
             assign pending_offsets[40*carrier +: 40] = offsets_q;
@@ -333,8 +338,8 @@ module config_store #(
                 );
 
                 always @(posedge set_clk) begin
-                    set_map_q   <= map_q;
-                    set_steps_q <= steps_q;
+                    set_map_q   <= ~map_n;
+                    set_steps_q <= ~steps_n;
                 end
 
                 assign set_map[MAP_BITS*(2*carrier+set) +: MAP_BITS] = set_map_q;
@@ -443,16 +448,19 @@ module config_store #(
         end
     end
 
-    // Output beat with the running drop count
+    // Output beat with the running drop count. A drop that the scheduler
+    // could not queue still counts.
     reg         out_valid;
     reg  [7:0]  out_sequence;
     reg  [3:0]  out_kind;
     reg  [2:0]  out_carrier;
     reg  [3:0]  out_symbol;
     reg  [1:0]  out_group;
+    reg  [15:0] out_drops;
     reg  [15:0] drops;
-    wire [20:0] head      = queue[21*queue_read +: 21];
-    wire        head_drop = head[20];
+    wire [20:0] head       = queue[21*queue_read +: 21];
+    wire        head_drop  = head[20];
+    wire [15:0] drops_next = drops + {15'd0, queue_pop & head_drop} + {15'd0, drop_lost};
 
     assign queue_pop = (queue_count != 4'd0) & (~out_valid | report_ready);
 
@@ -461,23 +469,23 @@ module config_store #(
             out_valid <= 1'b0;
             drops     <= 16'd0;
         end else begin
-            if (queue_pop) begin
+            if (queue_pop)
                 out_valid <= 1'b1;
-                drops     <= drops + {15'd0, head_drop};
-            end else if (report_ready) begin
+            else if (report_ready)
                 out_valid <= 1'b0;
-            end
+            drops <= drops_next;
         end
     end
 
     always @(posedge clk) begin
         if (queue_pop) begin
             {out_kind, out_sequence, out_carrier, out_symbol, out_group} <= head;
+            out_drops <= drops_next;
         end
     end
 
     assign report_valid = out_valid;
-    assign report_data  = {96'd0, drops, 4'd0, out_kind, out_sequence};
+    assign report_data  = {96'd0, out_drops, 4'd0, out_kind, out_sequence};
     assign report_tag   = {1'b1, 1'b0, out_group, out_symbol, out_carrier, 2'b00, 22'd0};
 
 endmodule

@@ -20,6 +20,12 @@ module ingress_fifo (
 
     localparam DEPTH = 16;
 
+    // Read pointer and output register, read side
+    reg  [4:0]  read_binary;
+    reg  [4:0]  read_gray;
+    reg         head_valid;
+    reg  [73:0] head_data;
+
     // Write pointer, binary and Gray
     reg  [4:0] write_binary;
     reg  [4:0] write_gray;
@@ -118,10 +124,6 @@ module ingress_fifo (
     );
 
     // Read pointer and output register
-    reg  [4:0]  read_binary;
-    reg  [4:0]  read_gray;
-    reg         head_valid;
-    reg  [73:0] head_data;
     wire [4:0]  read_binary_next = read_binary + 5'd1;
     wire        empty = (read_gray == write_gray_seen);
     wire        load  = read_gate & ~empty & (~head_valid | beat_ready);

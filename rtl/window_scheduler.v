@@ -57,7 +57,7 @@ module window_scheduler #(
     localparam CARRIERS = 4 * LANES;
     localparam CW = LANES + 1;
     localparam SLOTS = 8 * CARRIERS;
-    localparam QW = CW + 11;
+    localparam QW = CW + 6;
     localparam QD = 8 * CARRIERS;
     localparam PW = $clog2(QD);
 
@@ -124,7 +124,7 @@ module window_scheduler #(
     reg [2:0] symbol_count [0:CARRIERS-1];
     reg [1:0] restart_age [0:CARRIERS-1];
     reg [16:0] last_word [0:CARRIERS-1];
-    reg [3:0] history [0:8*CARRIERS-1];
+    reg [3:0] suffix [0:CARRIERS-1][0:5];
     reg [5:0] last_segment [0:CARRIERS-1];
 
     wire [CARRIERS-1:0] restart_hit;
@@ -173,12 +173,15 @@ module window_scheduler #(
         end
     end
 
-    // Keep the last eight segment exponents of each carrier
+    // Keep the least exponent of the last one to six segments of each carrier
     always @(posedge clk) begin
-        if (segment_seen) begin
-            history[{segment_seen_carrier, segment_seen_index[2:0]}] <= segment_seen_exponent;
-        end
         for (int carrier = 0; carrier < CARRIERS; carrier = carrier + 1) begin
+            if (segment_seen && segment_seen_carrier == CW'(carrier)) begin
+                suffix[carrier][0] <= segment_seen_exponent;
+                for (int depth = 1; depth < 6; depth = depth + 1) begin
+                    suffix[carrier][depth] <= least_of(segment_seen_exponent, suffix[carrier][depth-1]);
+                end
+            end
             if (!rst_n || (restart_valid && restart_all)) begin
                 last_segment[carrier] <= 6'h3f;
             end else if (segment_seen && segment_seen_carrier == CW'(carrier)) begin
@@ -190,16 +193,22 @@ module window_scheduler #(
     // Check the stream start and the completed segments at arming
     wire segment_here = segment_seen && segment_seen_carrier == arm2_carrier;
     wire [5:0] arm_last = segment_here ? segment_seen_index : last_segment[arm2_carrier];
-    reg [3:0] arm_history [0:7];
+    reg [3:0] arm_suffix [0:5];
     always @(*) begin
-        for (int index = 0; index < 8; index = index + 1) begin
-            if (segment_here && segment_seen_index[2:0] == 3'(index)) begin
-                arm_history[index] = segment_seen_exponent;
+        for (int depth = 0; depth < 6; depth = depth + 1) begin
+            if (!segment_here) begin
+                arm_suffix[depth] = suffix[arm2_carrier][depth];
+            end else if (depth == 0) begin
+                arm_suffix[depth] = segment_seen_exponent;
             end else begin
-                arm_history[index] = history[{arm2_carrier, 3'(index)}];
+                arm_suffix[depth] = least_of(segment_seen_exponent, suffix[arm2_carrier][depth-1]);
             end
         end
     end
+
+    function automatic [3:0] least_of(input [3:0] first, input [3:0] second);
+        least_of = first < second ? first : second;
+    endfunction
 
     wire [19:0] arm_stream_start = stream_start[arm2_carrier];
     wire arm_fresh = fresh[arm2_carrier];
@@ -214,17 +223,11 @@ module window_scheduler #(
             assign arm_before[arm_group] = arm_fresh && behind >= 20'h80000;
             assign arm_take[arm_group] = arm2_groups[arm_group] && !arm_before[arm_group];
             wire [5:0] covered = arm_last - arm2_start[arm_group][11:6];
+            // Take the suffix that starts at the window's first segment.
+            // A window starts at most 368 samples before its symbol, so six segments cover it at arming.
             wire begun = covered[5:3] == 3'd0;
-            reg [3:0] least;
-            always @(*) begin
-                least = 4'd15;
-                for (int index = 0; index < 8; index = index + 1) begin
-                    if (begun && 3'(arm_last[2:0] - 3'(index)) <= covered[2:0] && arm_history[index] < least) begin
-                        least = arm_history[index];
-                    end
-                end
-            end
-            assign arm_exponent[arm_group] = least;
+            wire [2:0] depth = covered[2:0] > 3'd5 ? 3'd5 : covered[2:0];
+            assign arm_exponent[arm_group] = begun ? arm_suffix[depth] : 4'd15;
         end
     endgenerate
 
@@ -235,6 +238,7 @@ module window_scheduler #(
     wire [1:0] start_carry [0:SLOTS-1];
     wire [7:0] symbol_high [0:2*CARRIERS-1];
     wire [3:0] symbol_number_table [0:2*CARRIERS-1];
+    wire [3:0] symbol_previous [0:2*CARRIERS-1];
     wire [2*CARRIERS-1:0] symbol_set;
     wire [1:0] symbol_epoch [0:2*CARRIERS-1];
 
@@ -245,6 +249,7 @@ module window_scheduler #(
             wire table_clk;
             reg [7:0] high_table;
             reg [3:0] number_table;
+            reg [3:0] previous_table;
             reg set_table;
             reg [1:0] epoch_table;
             reg [11:0] low_table [0:3];
@@ -258,6 +263,7 @@ module window_scheduler #(
             always @(posedge table_clk) begin
                 high_table <= arm2_high;
                 number_table <= arm2_number;
+                previous_table <= number_table;
                 set_table <= arm2_set;
                 epoch_table <= arm_count[2:1];
                 for (int group = 0; group < 4; group = group + 1) begin
@@ -267,6 +273,7 @@ module window_scheduler #(
             end
             assign symbol_high[symbol_slot] = high_table;
             assign symbol_number_table[symbol_slot] = number_table;
+            assign symbol_previous[symbol_slot] = previous_table;
             assign symbol_set[symbol_slot] = set_table;
             assign symbol_epoch[symbol_slot] = epoch_table;
             genvar window_group;
@@ -298,13 +305,13 @@ module window_scheduler #(
         end
     endgenerate
 
-    // Queue the released windows of one write as one entry {carrier, epoch, parity, symbol, groups}
+    // Queue the released windows of one write as one entry {carrier, generation, parity, groups}.
+    // The generation is the low epoch bit; a head whose slot has been armed again since takes the symbol's previous number.
     wire push = |release_hit;
     wire push_parity = |release_hit[7:4];
     wire [3:0] push_groups = push_parity ? release_hit[7:4] : release_hit[3:0];
     wire [CW:0] push_symbol_slot = {write_seen_carrier, push_parity};
-    wire [QW-1:0] push_entry = {write_seen_carrier, symbol_epoch[push_symbol_slot], push_parity,
-                                symbol_number_table[push_symbol_slot], push_groups};
+    wire [QW-1:0] push_entry = {write_seen_carrier, symbol_epoch[push_symbol_slot][0], push_parity, push_groups};
 
     // Restart records: occupied windows of each carrier and their symbols, until reported
     reg [7:0] restart_windows [0:CARRIERS-1];
@@ -366,8 +373,8 @@ module window_scheduler #(
 
     reg head_valid;
     reg [CW-1:0] head_carrier;
-    reg [2:0] head_count;
-    reg [3:0] head_symbol;
+    reg head_generation;
+    reg head_parity;
     reg [3:0] head_groups;
 
     wire flush = restart_valid && restart_all;
@@ -387,8 +394,10 @@ module window_scheduler #(
     end
 
     wire head_move = !head_empty && candidate_room;
-    wire [CW+2:0] head_window = {head_carrier, head_count[0], head_pick};
-    wire [CW:0] head_symbol_slot = {head_carrier, head_count[0]};
+    wire [CW+2:0] head_window = {head_carrier, head_parity, head_pick};
+    wire [CW:0] head_symbol_slot = {head_carrier, head_parity};
+    wire [1:0] head_epoch = symbol_epoch[head_symbol_slot];
+    wire head_rearmed = head_epoch[0] != head_generation;
     wire [7:0] head_high = symbol_high[head_symbol_slot] + {{6{start_carry[head_window][1]}}, start_carry[head_window]};
 
     // Gate each queue row's clock with its write
@@ -426,7 +435,7 @@ module window_scheduler #(
             queue_count <= queue_count + (PW+1)'(push) - (PW+1)'(head_load);
             if (head_load) begin
                 head_valid <= 1'b1;
-                {head_carrier, head_count, head_symbol, head_groups} <= queue[queue_read];
+                {head_carrier, head_generation, head_parity, head_groups} <= queue[queue_read];
             end else if (head_empty) begin
                 head_valid <= 1'b0;
             end else if (head_move) begin
@@ -443,9 +452,9 @@ module window_scheduler #(
         end
         if (head_move) begin
             candidate_carrier <= head_carrier;
-            candidate_count <= head_count;
+            candidate_count <= {head_epoch - 2'(head_rearmed), head_parity};
             candidate_group <= head_pick;
-            candidate_symbol <= head_symbol;
+            candidate_symbol <= head_rearmed ? symbol_previous[head_symbol_slot] : symbol_number_table[head_symbol_slot];
             candidate_start <= {head_high, start_low[head_window]};
             candidate_exponent <= exponent[head_window];
             candidate_set <= symbol_set[head_symbol_slot];
