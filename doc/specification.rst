@@ -10,6 +10,16 @@ used band, removes the window's linear phase and sends the bins on egress.
 The ports, packet formats and reset behaviour are given in the interface
 specification. This page gives the numeric scheme and the units.
 
+Size
+----
+
+``LANES`` is 1. The first synthesis gave 117,937 cells with two lanes and
+63,853 with one, against the specification's 85,000, and one lane comes
+nearest (run record "First synthesis and the choice of LANES"). The block
+therefore serves carriers 0 to 3 with eight history banks and one lane, 13
+SRAMs in all. Every unit is written for ``LANES`` = 2 as well, with 16 banks
+and eight carriers.
+
 Data flow
 ---------
 
