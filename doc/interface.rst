@@ -267,23 +267,33 @@ Memory test
 -----------
 
 A rising edge on ``test_bist_start`` (synchronized inside) starts a March
-C- test of all 26 SRAMs at the functional clock. The block first stops
-issuing windows and lets the lanes and egress finish every window already
-issued, then tests the memories one at a time, and then restarts every
-carrier's stream. ``test_bist_done`` and ``test_bist_fail`` fall at the
-start, and ``test_bist_done`` rises at the end. ``test_bist_fail`` and
+C- test of every SRAM at the functional clock. The block is built with
+``LANES`` = 1 and has 13 SRAMs, which are the 8 history banks and the five
+delay-line memories of its lane. The block first stops issuing windows and
+lets the lanes and egress finish every window already issued, then tests the
+memories one at a time, and then restarts every carrier's stream.
+``test_bist_done`` and ``test_bist_fail`` fall at the start, and
+``test_bist_done`` rises at the end. ``test_bist_fail`` and
 ``test_bist_fail_id`` then hold the result until the next start.
+
+The history banks take the first 8 x ``LANES`` ids, each bank its own
+number (2 x carrier + word parity). The five memories of lane l follow at
+8 x ``LANES`` + 5 x l + s - 1, where s is the FFT stage of the delay line.
+With ``LANES`` = 1 the ids are:
 
 ============  ==========================================
 Memory id     Memory
 ============  ==========================================
-0 to 15       history bank 2 x carrier + word parity
-16 + 5 x l    lane l stage-1 delay line (256x128)
-17 + 5 x l    lane l stage-2 delay line (256x64)
-18 + 5 x l    lane l stage-3 delay line (128x64)
-19 + 5 x l    lane l stage-4 delay line (register file)
-20 + 5 x l    lane l stage-5 delay line (register file)
+0 to 7        history bank 2 x carrier + word parity
+8             stage-1 delay line (256x128)
+9             stage-2 delay line (256x64)
+10            stage-3 delay line (128x64)
+11            stage-4 delay line (register file)
+12            stage-5 delay line (register file)
 ============  ==========================================
+
+With ``LANES`` = 2 the 16 banks take ids 0 to 15 and the two lanes' memories
+16 to 25.
 
 Scan
 ----

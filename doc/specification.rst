@@ -27,7 +27,7 @@ Data flow
 
    s_axis -> ingress_rx -> ingress_fifo -+-> config_store ---------------+
                 (rx_clk)    (async)      |                               |
-                                         +-> history_writer -> 16 x history_bank
+                                         +-> history_writer -> 8 x history_bank 
                                                   |                  |
                                            window_scheduler   history_crossbar
                                                   |                  |
@@ -40,12 +40,12 @@ Unit                          Clock         Function
 ``ingress_fifo``              both          16-beat asynchronous FIFO, Gray pointers
 ``config_store``              core_clk      parses packets, keeps three sets per carrier, queues acknowledges
 ``history_writer``            core_clk      packs 8 samples into a word, writes it, tracks symbols and segment exponents
-``history_bank`` (16)         core_clk      ``sram_256x256`` with the memory test input multiplexer
+``history_bank`` (8)          core_clk      ``sram_256x256`` with the memory test input multiplexer
 ``window_scheduler``          core_clk      arms, releases, queues, drops and issues windows
-``history_crossbar``          core_clk      arbitrates the 16 banks and returns each lane's read word
+``history_crossbar``          core_clk      arbitrates the 8 banks and returns each lane's read word  
 ``fft_lane`` (``LANES``)      core_clk      reader, FFT, selector, rotator, beat packer
 ``egress_mux``                core_clk      merges lanes and acknowledges onto ``bin_*``
-``mbist_controller``          core_clk      March C- over all 26 SRAMs
+``mbist_controller``          core_clk      March C- over all 13 SRAMs
 ============================  ============  =====================================================
 
 History

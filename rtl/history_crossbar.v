@@ -1,6 +1,7 @@
 // History crossbar
 module history_crossbar #(
-    parameter LANES = 2
+    parameter LANES = 2,
+    parameter BANKS = 8 * LANES
 ) (
     input clk,
     input rst_n,
@@ -15,34 +16,32 @@ module history_crossbar #(
     input [7:0] bank_write_row,
     input [255:0] bank_write_data,
     output bank_write_grant,
-    output [15:0] bank_enable,
-    output [15:0] bank_write,
-    output [127:0] bank_row,
+    output [BANKS-1:0] bank_enable,
+    output [BANKS-1:0] bank_write,
+    output [8*BANKS-1:0] bank_row,
     output [255:0] bank_data,
-    input [4095:0] bank_read_data,
+    input [256*BANKS-1:0] bank_read_data,
     input bist_enable,
     input [3:0] bist_bank,
     input bist_data
 );
 
-    localparam BANKS = 8 * LANES;
-
     // Decode each requester's bank
-    wire [15:0] lane_hit [0:LANES-1];
-    wire [15:0] write_hit;
-    wire [15:0] lane_win [0:LANES-1];
-    wire [15:0] write_win;
+    wire [BANKS-1:0] lane_hit [0:LANES-1];
+    wire [BANKS-1:0] write_hit;
+    wire [BANKS-1:0] lane_win [0:LANES-1];
+    wire [BANKS-1:0] write_win;
 
     genvar lane;
     genvar bank;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_decode
-            for (bank = 0; bank < 16; bank = bank + 1) begin : g_bank
-                assign lane_hit[lane][bank] = read_request[lane] && read_bank[4*lane +: 4] == bank;
+            for (bank = 0; bank < BANKS; bank = bank + 1) begin : g_bank
+                assign lane_hit[lane][bank] = read_request[lane] && read_bank[4*lane +: 4] == 4'(bank);
             end
         end
-        for (bank = 0; bank < 16; bank = bank + 1) begin : g_write_decode
-            assign write_hit[bank] = bank_write_request && bank_write_bank == bank;
+        for (bank = 0; bank < BANKS; bank = bank + 1) begin : g_write_decode
+            assign write_hit[bank] = bank_write_request && bank_write_bank == 4'(bank);
         end
     endgenerate
 
@@ -50,8 +49,8 @@ module history_crossbar #(
     generate
         if (LANES == 2) begin : g_two_lanes
             wire second_first = read_first[1] && !read_first[0];
-            assign lane_win[0] = lane_hit[0] & ~(lane_hit[1] & {16{second_first}});
-            assign lane_win[1] = lane_hit[1] & ~(lane_hit[0] & {16{!second_first}});
+            assign lane_win[0] = lane_hit[0] & ~(lane_hit[1] & {BANKS{second_first}});
+            assign lane_win[1] = lane_hit[1] & ~(lane_hit[0] & {BANKS{!second_first}});
             assign write_win = write_hit & ~lane_hit[0] & ~lane_hit[1];
         end else begin : g_one_lane
             assign lane_win[0] = lane_hit[0];
@@ -66,7 +65,7 @@ module history_crossbar #(
 
     // Drive the bank pins straight from the arbitration; the bank samples them at the end of the grant cycle
     generate
-        for (bank = 0; bank < 16; bank = bank + 1) begin : g_pins
+        for (bank = 0; bank < BANKS; bank = bank + 1) begin : g_pins
             wire [7:0] lane_row;
             wire lane_any;
             if (LANES == 2) begin : g_row_two
@@ -86,15 +85,15 @@ module history_crossbar #(
     assign bank_data = bist_enable ? {256{bist_data}} : bank_write_data;
 
     // Register the one-hot read selects; the memory test steers lane 0 to its bank
-    reg [15:0] select [0:LANES-1];
+    reg [BANKS-1:0] select [0:LANES-1];
 
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_select
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    select[lane] <= 16'b0;
+                    select[lane] <= '0;
                 end else if (lane == 0 && bist_enable) begin
-                    select[lane] <= 16'b1 << bist_bank;
+                    select[lane] <= BANKS'(1) << bist_bank;
                 end else begin
                     select[lane] <= lane_win[lane];
                 end
@@ -103,7 +102,7 @@ module history_crossbar #(
     endgenerate
 
     // Return each lane's word through an AND-OR tree that follows the bank floorplan.
-    // Pairs face one channel, columns join north and south pairs, halves join two columns.
+    // Pairs face one channel, columns join the north pair and any south pair, halves join two columns.
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_return
             wire [255:0] pair [0:BANKS/2-1];
@@ -115,7 +114,7 @@ module history_crossbar #(
                                         | ({256{select[lane][2*pair_index+1]}} & bank_read_data[256*(2*pair_index+1) +: 256]);
             end
             for (pair_index = 0; pair_index < 4; pair_index = pair_index + 1) begin : g_column
-                if (LANES == 2) begin : g_north_south
+                if (BANKS > 8) begin : g_north_south
                     assign column[pair_index] = pair[pair_index] | pair[pair_index+4];
                 end else begin : g_north
                     assign column[pair_index] = pair[pair_index];

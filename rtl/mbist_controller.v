@@ -1,6 +1,7 @@
 // Memory test controller
 module mbist_controller #(
-    parameter LANES = 2
+    parameter LANES = 2,
+    parameter BANKS = 8 * LANES
 ) (
     input                   clk,
     input                   rst_n,
@@ -24,7 +25,9 @@ module mbist_controller #(
     output [4:0]            fail_id
 );
 
-    localparam [4:0] LAST_MEMORY = 5'd16 + 5'd5 * LANES - 5'd1;
+    // Banks take the first memory ids, then five a lane
+    localparam [4:0] FIRST_LANE_MEMORY = 5'(BANKS);
+    localparam [4:0] LAST_MEMORY = 5'(BANKS + 5 * LANES - 1);
 
     localparam [1:0] STATE_IDLE  = 2'd0;
     localparam [1:0] STATE_WAIT  = 2'd1;
@@ -62,7 +65,7 @@ module mbist_controller #(
     wire start_edge = start & ~start_seen;
 
     // Address range of the memory under test
-    wire       is_bank = ~memory[4];
+    wire       is_bank = memory < FIRST_LANE_MEMORY;
     wire [7:0] top_address = is_bank        ? 8'd255 :
                              (stage <= 3'd1) ? 8'd255 :
                              (stage == 3'd2) ? 8'd127 : 8'd63;
@@ -102,7 +105,7 @@ module mbist_controller #(
             memory_next  = memory + 5'd1;
             element_next = 3'd0;
             address_next = 8'd0;
-            if (memory >= 5'd16) begin
+            if (memory >= FIRST_LANE_MEMORY) begin
                 if (stage == 3'd4) begin
                     stage_next = 3'd0;
                     lane_next  = 1'b1;

@@ -1,6 +1,6 @@
 // Micrometer-ULRX top level
 module ulrx #(
-    parameter LANES = 2
+    parameter LANES = 1
 ) (
     input          rx_clk,
     input          rx_rst_n,
@@ -26,6 +26,9 @@ module ulrx #(
     output         test_bist_fail,
     output [4:0]   test_bist_fail_id
 );
+
+    // Two history banks per served carrier
+    localparam BANKS = 8 * LANES;
 
     // Scan chains are stitched in layout
     wire [31:0] unused_scan_in = test_scan_in;
@@ -331,7 +334,8 @@ module ulrx #(
     );
 
     mbist_controller #(
-        .LANES (LANES)
+        .LANES (LANES),
+        .BANKS (BANKS)
     ) u_mbist (
         .clk            (core_clk),
         .rst_n          (core_reset_n),
@@ -351,34 +355,35 @@ module ulrx #(
         .fail_id        (test_bist_fail_id)
     );
 
-    // Memory test selects per lane
+    // Memory test selects per lane, whose memories follow the banks
     wire [LANES-1:0]   lane_bist_enable;
     wire [3*LANES-1:0] lane_bist_memory;
 
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane_bist
-            wire [4:0] local_memory = bist_memory - (5'd16 + 5'd5 * lane);
+            wire [4:0] local_memory = bist_memory - 5'(BANKS + 5 * lane);
 
-            assign lane_bist_enable[lane]         = bist_enable & (bist_memory >= 5'd16) & (local_memory < 5'd5);
+            assign lane_bist_enable[lane]         = bist_enable & (bist_memory >= 5'(BANKS)) & (local_memory < 5'd5);
             assign lane_bist_memory[3*lane +: 3] = local_memory[2:0];
         end
     endgenerate
 
     // History crossbar
-    wire [LANES-1:0]   read_request;
-    wire [LANES-1:0]   read_first;
-    wire [4*LANES-1:0] read_bank;
-    wire [8*LANES-1:0] read_row;
-    wire [LANES-1:0]   read_grant;
-    wire [15:0]        bank_enable;
-    wire [15:0]        bank_write;
-    wire [127:0]       bank_row;
-    wire [255:0]       bank_data;
-    wire [4095:0]      bank_read_data;
+    wire [LANES-1:0]     read_request;
+    wire [LANES-1:0]     read_first;
+    wire [4*LANES-1:0]   read_bank;
+    wire [8*LANES-1:0]   read_row;
+    wire [LANES-1:0]     read_grant;
+    wire [BANKS-1:0]     bank_enable;
+    wire [BANKS-1:0]     bank_write;
+    wire [8*BANKS-1:0]   bank_row;
+    wire [255:0]         bank_data;
+    wire [256*BANKS-1:0] bank_read_data;
 
     history_crossbar #(
-        .LANES (LANES)
+        .LANES (LANES),
+        .BANKS (BANKS)
     ) u_crossbar (
         .clk                (core_clk),
         .rst_n              (core_reset_n),
@@ -508,109 +513,114 @@ module ulrx #(
         .read_data    (bank_read_data[2047:1792])
     );
 
-    history_bank u_bank_c4_p0 (
-        .clk          (core_clk),
-        .enable       (bank_enable[8]),
-        .write        (bank_write[8]),
-        .row          (bank_row[71:64]),
-        .write_data   (bank_data),
-        .bist_enable  (bist_enable),
-        .bist_select  (bist_memory == 5'd8),
-        .bist_write   (bist_write),
-        .bist_address (bist_address),
-        .read_data    (bank_read_data[2303:2048])
-    );
+    // Banks of carriers 4 to 7, only with two lanes
+    generate
+        if (LANES > 1) begin : g_upper_banks
+            history_bank u_bank_c4_p0 (
+                .clk          (core_clk),
+                .enable       (bank_enable[8]),
+                .write        (bank_write[8]),
+                .row          (bank_row[71:64]),
+                .write_data   (bank_data),
+                .bist_enable  (bist_enable),
+                .bist_select  (bist_memory == 5'd8),
+                .bist_write   (bist_write),
+                .bist_address (bist_address),
+                .read_data    (bank_read_data[2303:2048])
+            );
 
-    history_bank u_bank_c4_p1 (
-        .clk          (core_clk),
-        .enable       (bank_enable[9]),
-        .write        (bank_write[9]),
-        .row          (bank_row[79:72]),
-        .write_data   (bank_data),
-        .bist_enable  (bist_enable),
-        .bist_select  (bist_memory == 5'd9),
-        .bist_write   (bist_write),
-        .bist_address (bist_address),
-        .read_data    (bank_read_data[2559:2304])
-    );
+            history_bank u_bank_c4_p1 (
+                .clk          (core_clk),
+                .enable       (bank_enable[9]),
+                .write        (bank_write[9]),
+                .row          (bank_row[79:72]),
+                .write_data   (bank_data),
+                .bist_enable  (bist_enable),
+                .bist_select  (bist_memory == 5'd9),
+                .bist_write   (bist_write),
+                .bist_address (bist_address),
+                .read_data    (bank_read_data[2559:2304])
+            );
 
-    history_bank u_bank_c5_p0 (
-        .clk          (core_clk),
-        .enable       (bank_enable[10]),
-        .write        (bank_write[10]),
-        .row          (bank_row[87:80]),
-        .write_data   (bank_data),
-        .bist_enable  (bist_enable),
-        .bist_select  (bist_memory == 5'd10),
-        .bist_write   (bist_write),
-        .bist_address (bist_address),
-        .read_data    (bank_read_data[2815:2560])
-    );
+            history_bank u_bank_c5_p0 (
+                .clk          (core_clk),
+                .enable       (bank_enable[10]),
+                .write        (bank_write[10]),
+                .row          (bank_row[87:80]),
+                .write_data   (bank_data),
+                .bist_enable  (bist_enable),
+                .bist_select  (bist_memory == 5'd10),
+                .bist_write   (bist_write),
+                .bist_address (bist_address),
+                .read_data    (bank_read_data[2815:2560])
+            );
 
-    history_bank u_bank_c5_p1 (
-        .clk          (core_clk),
-        .enable       (bank_enable[11]),
-        .write        (bank_write[11]),
-        .row          (bank_row[95:88]),
-        .write_data   (bank_data),
-        .bist_enable  (bist_enable),
-        .bist_select  (bist_memory == 5'd11),
-        .bist_write   (bist_write),
-        .bist_address (bist_address),
-        .read_data    (bank_read_data[3071:2816])
-    );
+            history_bank u_bank_c5_p1 (
+                .clk          (core_clk),
+                .enable       (bank_enable[11]),
+                .write        (bank_write[11]),
+                .row          (bank_row[95:88]),
+                .write_data   (bank_data),
+                .bist_enable  (bist_enable),
+                .bist_select  (bist_memory == 5'd11),
+                .bist_write   (bist_write),
+                .bist_address (bist_address),
+                .read_data    (bank_read_data[3071:2816])
+            );
 
-    history_bank u_bank_c6_p0 (
-        .clk          (core_clk),
-        .enable       (bank_enable[12]),
-        .write        (bank_write[12]),
-        .row          (bank_row[103:96]),
-        .write_data   (bank_data),
-        .bist_enable  (bist_enable),
-        .bist_select  (bist_memory == 5'd12),
-        .bist_write   (bist_write),
-        .bist_address (bist_address),
-        .read_data    (bank_read_data[3327:3072])
-    );
+            history_bank u_bank_c6_p0 (
+                .clk          (core_clk),
+                .enable       (bank_enable[12]),
+                .write        (bank_write[12]),
+                .row          (bank_row[103:96]),
+                .write_data   (bank_data),
+                .bist_enable  (bist_enable),
+                .bist_select  (bist_memory == 5'd12),
+                .bist_write   (bist_write),
+                .bist_address (bist_address),
+                .read_data    (bank_read_data[3327:3072])
+            );
 
-    history_bank u_bank_c6_p1 (
-        .clk          (core_clk),
-        .enable       (bank_enable[13]),
-        .write        (bank_write[13]),
-        .row          (bank_row[111:104]),
-        .write_data   (bank_data),
-        .bist_enable  (bist_enable),
-        .bist_select  (bist_memory == 5'd13),
-        .bist_write   (bist_write),
-        .bist_address (bist_address),
-        .read_data    (bank_read_data[3583:3328])
-    );
+            history_bank u_bank_c6_p1 (
+                .clk          (core_clk),
+                .enable       (bank_enable[13]),
+                .write        (bank_write[13]),
+                .row          (bank_row[111:104]),
+                .write_data   (bank_data),
+                .bist_enable  (bist_enable),
+                .bist_select  (bist_memory == 5'd13),
+                .bist_write   (bist_write),
+                .bist_address (bist_address),
+                .read_data    (bank_read_data[3583:3328])
+            );
 
-    history_bank u_bank_c7_p0 (
-        .clk          (core_clk),
-        .enable       (bank_enable[14]),
-        .write        (bank_write[14]),
-        .row          (bank_row[119:112]),
-        .write_data   (bank_data),
-        .bist_enable  (bist_enable),
-        .bist_select  (bist_memory == 5'd14),
-        .bist_write   (bist_write),
-        .bist_address (bist_address),
-        .read_data    (bank_read_data[3839:3584])
-    );
+            history_bank u_bank_c7_p0 (
+                .clk          (core_clk),
+                .enable       (bank_enable[14]),
+                .write        (bank_write[14]),
+                .row          (bank_row[119:112]),
+                .write_data   (bank_data),
+                .bist_enable  (bist_enable),
+                .bist_select  (bist_memory == 5'd14),
+                .bist_write   (bist_write),
+                .bist_address (bist_address),
+                .read_data    (bank_read_data[3839:3584])
+            );
 
-    history_bank u_bank_c7_p1 (
-        .clk          (core_clk),
-        .enable       (bank_enable[15]),
-        .write        (bank_write[15]),
-        .row          (bank_row[127:120]),
-        .write_data   (bank_data),
-        .bist_enable  (bist_enable),
-        .bist_select  (bist_memory == 5'd15),
-        .bist_write   (bist_write),
-        .bist_address (bist_address),
-        .read_data    (bank_read_data[4095:3840])
-    );
+            history_bank u_bank_c7_p1 (
+                .clk          (core_clk),
+                .enable       (bank_enable[15]),
+                .write        (bank_write[15]),
+                .row          (bank_row[127:120]),
+                .write_data   (bank_data),
+                .bist_enable  (bist_enable),
+                .bist_select  (bist_memory == 5'd15),
+                .bist_write   (bist_write),
+                .bist_address (bist_address),
+                .read_data    (bank_read_data[4095:3840])
+            );
+        end
+    endgenerate
 
     // Lanes
     wire [LANES-1:0]     lane_beat_valid;

@@ -9,7 +9,6 @@ module ulrx_bist_tb;
     localparam int  MARGIN_CYCLES = 512;
 
     // A March C- test takes ten operations a word
-    localparam int  BANK_WORDS = 16 * 256;
     localparam int  LANE_WORDS = 256 + 256 + 128 + 64 + 64;
 
     logic         rx_clk = 1'b0;
@@ -62,8 +61,8 @@ module ulrx_bist_tb;
         bit failed;
 
         if (!$value$plusargs("lanes=%d", lanes))
-            lanes = 2;
-        operations = 10 * (BANK_WORDS + lanes * LANE_WORDS);
+            lanes = 1;
+        operations = 10 * lanes * (8 * 256 + LANE_WORDS);
         $display("bist: %0d lanes, %0d memory operations expected", lanes, operations);
 
         // Reset both domains, then idle
