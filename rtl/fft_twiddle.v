@@ -103,18 +103,18 @@ module fft_twiddle #(
         .product(result)
     );
 
-    // Window markers
-    reg first_delayed;
+    // Window markers, delayed like the multiplier's three stages
+    reg [1:0] first_delayed;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             position <= {BITS{1'b0}};
-            first_delayed <= 1'b0;
+            first_delayed <= 2'd0;
             result_first <= 1'b0;
         end else begin
             position <= position_now + 1'b1;
-            first_delayed <= first;
-            result_first <= first_delayed;
+            first_delayed <= {first_delayed[0], first};
+            result_first <= first_delayed[1];
         end
     end
 

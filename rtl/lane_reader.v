@@ -165,49 +165,92 @@ module lane_reader (
     // Take words for the fetch window: granted reads, or at once while it is overtaken
     wire [2:0] held = {1'b0, slot_count} + {2'b00, capture_valid} + {2'b00, arriving} + {2'b00, read_request};
     wire [2:0] held_after_pop = held - {2'b00, pop};
-    wire granted = read_request && read_grant;
     wire skip = fetch_active && fetch_killed && held_after_pop < 3'd3;
-    wire take = granted || skip;
-    wire completing = take && fetch_left == 9'd1;
-    wire load = following_valid && (!fetch_active || completing);
-    wire request_stays = read_request && !read_grant && !kill_fetch;
 
-    assign fetch_done = completing;
+    // Build the next fetch state for a refused and for a granted read. The grant comes late
+    // in the cycle, so it only selects between the two. Without a request both are equal.
+    localparam STATE_BITS = 1 + 1 + 1 + 3 + 17 + 9 + 2 + 1 + 1 + 1 + 1 + 3 + 17 + 1;
 
-    reg fetch_active_update;
-    reg fetch_killed_update;
-    reg [2:0] fetch_carrier_update;
-    reg [16:0] fetch_word_update;
-    reg [8:0] fetch_left_update;
-    reg [1:0] fetch_first_update;
+    wire [1:0] take_case = {read_request || skip, skip};
+    wire [1:0] stays_case = {1'b0, read_request && !kill_fetch};
 
-    always @(*) begin
-        fetch_active_update = fetch_active;
-        fetch_killed_update = fetch_killed || kill_fetch;
-        fetch_carrier_update = fetch_carrier;
-        fetch_word_update = fetch_word;
-        fetch_left_update = fetch_left;
-        fetch_first_update = fetch_first;
-        if (take) begin
-            fetch_word_update = fetch_word + 17'd1;
-            fetch_left_update = fetch_left - 9'd1;
-            fetch_first_update = fetch_first - {1'b0, fetch_first != 2'd0};
-            fetch_active_update = !completing;
+    genvar grant_case;
+    generate
+        for (grant_case = 0; grant_case < 2; grant_case = grant_case + 1) begin : g_case
+            wire take = take_case[grant_case];
+            wire request_stays = stays_case[grant_case];
+            wire completing = take && fetch_left == 9'd1;
+            wire load = following_valid && (!fetch_active || completing);
+
+            reg active;
+            reg killed;
+            reg [2:0] carrier;
+            reg [16:0] word;
+            reg [8:0] left;
+            reg [1:0] first_words;
+
+            always @(*) begin
+                active = fetch_active;
+                killed = fetch_killed || kill_fetch;
+                carrier = fetch_carrier;
+                word = fetch_word;
+                left = fetch_left;
+                first_words = fetch_first;
+                if (take) begin
+                    word = fetch_word + 17'd1;
+                    left = fetch_left - 9'd1;
+                    first_words = fetch_first - {1'b0, fetch_first != 2'd0};
+                    active = !completing;
+                end
+                if (load) begin
+                    active = 1'b1;
+                    killed = following_killed;
+                    carrier = following_carrier;
+                    word = following_start[19:3];
+                    left = (following_start[2:0] == 3'd0) ? 9'd256 : 9'd257;
+                    first_words = following_killed ? 2'd0 : 2'd2;
+                end
+            end
+
+            // Ask for a word while fewer than three are held, requested or on their way
+            wire [2:0] held_update = {1'b0, slot_count_update} + {2'b00, arriving} + {2'b00, take} + {2'b00, request_stays};
+            wire new_request = active && !killed && !request_stays && held_update < 3'd3;
+            wire request = request_stays || new_request;
+            wire first_request = request && first_words != 2'd0;
+
+            // Next word to fetch of the oldest window that still has words to fetch
+            wire next_fetch = active && !killed;
+            wire next_following = active && !load && following_valid && !following_killed;
+            wire [2:0] shown_carrier = next_fetch ? carrier : (next_following ? following_carrier : next_carrier);
+            wire [16:0] shown_word = next_fetch ? word : (next_following ? following_start[19:3] : next_word);
+
+            wire [STATE_BITS-1:0] state = {completing, active, killed, carrier,
+                                           word, left, first_words, take,
+                                           request, first_request, next_fetch || next_following,
+                                           shown_carrier, shown_word, next_fetch};
         end
-        if (load) begin
-            fetch_active_update = 1'b1;
-            fetch_killed_update = following_killed;
-            fetch_carrier_update = following_carrier;
-            fetch_word_update = following_start[19:3];
-            fetch_left_update = (following_start[2:0] == 3'd0) ? 9'd256 : 9'd257;
-            fetch_first_update = following_killed ? 2'd0 : 2'd2;
-        end
-    end
+    endgenerate
 
-    // Ask for a word while fewer than three are held, requested or on their way
-    wire [2:0] held_update = {1'b0, slot_count_update} + {2'b00, arriving} + {2'b00, take} + {2'b00, request_stays};
-    wire new_request = fetch_active_update && !fetch_killed_update && !request_stays && held_update < 3'd3;
-    wire request_update = request_stays || new_request;
+    wire [STATE_BITS-1:0] state_update = read_grant ? g_case[1].state : g_case[0].state;
+
+    wire fetch_active_update;
+    wire fetch_killed_update;
+    wire [2:0] fetch_carrier_update;
+    wire [16:0] fetch_word_update;
+    wire [8:0] fetch_left_update;
+    wire [1:0] fetch_first_update;
+    wire taken;
+    wire request_update;
+    wire first_update;
+    wire next_active_update;
+    wire [2:0] next_carrier_update;
+    wire [16:0] next_word_update;
+    wire next_is_fetch_update;
+
+    assign {fetch_done, fetch_active_update, fetch_killed_update, fetch_carrier_update,
+            fetch_word_update, fetch_left_update, fetch_first_update, taken,
+            request_update, first_update, next_active_update,
+            next_carrier_update, next_word_update, next_is_fetch_update} = state_update;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -227,32 +270,23 @@ module lane_reader (
             fetch_word <= fetch_word_update;
             fetch_left <= fetch_left_update;
             fetch_first <= fetch_first_update;
-            arriving <= take;
+            arriving <= taken;
             read_request <= request_update;
-            read_first <= request_update && fetch_first_update != 2'd0;
+            read_first <= first_update;
         end
     end
 
-    // Next word to fetch of the oldest window that still has words to fetch
     always @(posedge clk) begin
         if (!rst_n) begin
             next_active <= 1'b0;
             next_carrier <= 3'd0;
             next_word <= 17'd0;
             next_is_fetch <= 1'b0;
-        end else if (fetch_active_update && !fetch_killed_update) begin
-            next_active <= 1'b1;
-            next_carrier <= fetch_carrier_update;
-            next_word <= fetch_word_update;
-            next_is_fetch <= 1'b1;
-        end else if (fetch_active_update && !load && following_valid && !following_killed) begin
-            next_active <= 1'b1;
-            next_carrier <= following_carrier;
-            next_word <= following_start[19:3];
-            next_is_fetch <= 1'b0;
         end else begin
-            next_active <= 1'b0;
-            next_is_fetch <= 1'b0;
+            next_active <= next_active_update;
+            next_carrier <= next_carrier_update;
+            next_word <= next_word_update;
+            next_is_fetch <= next_is_fetch_update;
         end
     end
 

@@ -68,40 +68,40 @@ module lane_selector (
     end
 
     // Window and marker pipeline to the packer
-    reg [7:1] first_pipe;
-    reg [7:1] running_pipe;
-    reg [1:0] window_pipe [1:7];
-    reg [7:4] keep_pipe;
+    reg [8:1] first_pipe;
+    reg [8:1] running_pipe;
+    reg [1:0] window_pipe [1:8];
+    reg [8:4] keep_pipe;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             count <= 11'd0;
             running <= 1'b0;
             window <= 2'd0;
-            first_pipe <= 7'd0;
-            running_pipe <= 7'd0;
+            first_pipe <= 8'd0;
+            running_pipe <= 8'd0;
         end else begin
             count <= position_now + 11'd1;
             running <= running_now && position_now != 11'd2047;
             window <= window_now;
-            first_pipe <= {first_pipe[6:1], lead};
-            running_pipe <= {running_pipe[6:1], running_now};
+            first_pipe <= {first_pipe[7:1], lead};
+            running_pipe <= {running_pipe[7:1], running_now};
         end
     end
 
     always @(posedge clk) begin
         window_pipe[1] <= window_now;
-        for (int stage = 2; stage <= 7; stage = stage + 1) begin
+        for (int stage = 2; stage <= 8; stage = stage + 1) begin
             window_pipe[stage] <= window_pipe[stage - 1];
         end
-        keep_pipe <= {keep_pipe[6:4], keep_3};
+        keep_pipe <= {keep_pipe[7:4], keep_3};
     end
 
     assign mask_window = window_pipe[2];
-    assign scale_window = window_pipe[6];
-    assign pack_window = window_pipe[7];
-    assign pack_first = first_pipe[7];
-    assign pack_running = running_pipe[7];
-    assign pack_keep = keep_pipe[7];
+    assign scale_window = window_pipe[7];
+    assign pack_window = window_pipe[8];
+    assign pack_first = first_pipe[8];
+    assign pack_running = running_pipe[8];
+    assign pack_keep = keep_pipe[8];
 
 endmodule
