@@ -6,7 +6,9 @@ through it, and then fixed. Rows 1 to 16 come from the first reading of the
 plan and rows 17 to 20 from a second reading of the fixed plan. Every fix is
 part of the specification, the interface specification or the floorplan,
 clocking and power document. The runs named below are runs of the top-level
-testbench or of the layout flow.
+testbench or of the layout flow. The block is built with ``LANES`` = 1 (one
+lane, carriers 0 to 3, eight banks in one row), and rows found on the
+two-lane plan say in their fix how that build meets them.
 
 .. list-table::
    :header-rows: 1
@@ -33,15 +35,18 @@ testbench or of the layout flow.
      - serious
      - One-word look-ahead register per lane, priority first two words over
        streaming reads over writes, and two windows that would start on one
-       bank in one cycle are issued a cycle apart.
-     - bank collision run (starts 16 apart, offsets 0 to 7) and the lane
-       unit test's no-idle assertion
+       bank in one cycle are issued a cycle apart. With one lane no second
+       lane reads, so the case cannot arise. The look-ahead and the priority
+       still order a new window's first words against the writer.
+     - backlog run, collision part (starts 16 apart, offsets 0 to 7), and
+       the lane unit test's no-idle assertion
    * - 3
      - Stages at the middle with their SRAMs 180 to 290 um away put about
        1,650 every-cycle loop wires into the band beside the crossbar.
      - serious
-     - Each FFT stage sits beside its own SRAM. Only the 32-bit sample
-       stream crosses, one cycle from the funnel to the lane.
+     - Each FFT stage sits beside its own SRAM, in three columns west of
+       the keep-out. Only the 32-bit sample stream crosses, one cycle over
+       about 90 um from the funnel to stage 1.
      - first placed trial run (congestion map, lane paths)
    * - 4
      - All 32 groups step from +1,023 to -1,024 between two symbols:
@@ -80,23 +85,32 @@ testbench or of the layout flow.
      - The 80 x 155 um region below the keep-out cannot hold the ten lane
        SRAMs and about 60,000 lane cells.
      - serious
-     - The lanes also take the band east of the middle.
+     - With one lane the region below the keep-out is an 80 x 22 um strip
+       that holds the egress logic only. The lane's five SRAMs stand west of
+       the keep-out, and its cells take the band east of the middle and
+       spread west of it where that region is full.
      - first placed trial run (regions and their utilization)
    * - 9
      - A cut east of the middle carried about 2,280 nets against 2,441 M4
        and M6 tracks.
      - serious
-     - Columns join in pairs before the middle (512 crossbar nets a side),
-       and the SDF loops stay local.
+     - Columns join in pairs before the middle (256 crossbar nets a side
+       with one lane), and the SDF loops stay local. The cut east of the
+       middle now carries about 770 nets against 3,682 tracks in the
+       101 um band.
      - first placed trial run (global-route overflow, band congestion)
    * - 10
      - The keep-out removes the VSS bump at (425, 175), and the region below
        it draws VSS from up to 80 um away. The SRAMs alone drop about 13 mV
        there at 1.25 times the workload.
      - serious
-     - M8 straps of each net at a 25 um pitch, an added VSS M8 strap along
-       the keep-out's lower edge tied to the M9 straps that cross it, and
-       bumps fed over their pads.
+     - M8 straps of each net at a 25 um pitch and bumps fed over their
+       pads. On the 370 x 185 um core the keep-out removes the bumps at
+       (325, 125) and (325, 175), leaving 13 of each net. The strip below
+       it holds no SRAM and has a VSS bump just below. Its VDD comes from
+       about 60 um away, so the added M8 strap along the keep-out's lower
+       edge carries VDD, tied to the M9 straps that cross it. The lane's
+       SRAMs stand within about 25 um of bumps.
      - IR run (map per rail, worst instance beside the keep-out)
    * - 11
      - ``window_cycles`` from final beats jittered by up to 255 cycles, and
@@ -136,7 +150,8 @@ testbench or of the layout flow.
        about 7,600 flops).
      - minor
      - Estimate by unit raised to about 100,000 with two lanes. Synthesis
-       decides ``LANES``.
+       decided ``LANES``: 117,937 cells with two lanes and 63,853 with one,
+       so the block has one lane.
      - first synthesis run (cell count by unit)
    * - 17
      - Egress backpressure holds the queue past symbol n + 2, so a window of

@@ -1,95 +1,99 @@
 Micrometer-ULRX floorplan, clocking and power
 =============================================
 
-The block is one flat ASAP7 layout. The sixteen history banks stand in two
-rows along the north and south edges of the core, and the band between the
-rows carries the crossbar toward the lanes' capture registers at its middle.
-The ingress logic sits at the west end of the band and the lanes east of the
-middle, so samples flow from west to east. The power grid is drawn from the
-package's bump map on M9 down to the cell rails. Figures that rest on the
-SRAMs' typical-only views are marked as estimates. Positions are given from
-the core's lower-left corner unless a paragraph says otherwise.
+The block is one flat ASAP7 layout, built with ``LANES`` = 1. Its eight
+history banks stand in one row along the south edge of the core, and the band
+above the row carries the crossbar toward the lane's capture register at the
+middle. The ingress logic sits at the west end of the band, the lane east of
+the middle and the egress logic below the keep-out, so samples flow from west
+to east. The power grid is drawn from the package's bump map on M9 down to
+the cell rails. Figures that rest on the SRAMs' typical-only views are marked
+as estimates. Positions are given from the core's lower-left corner, and
+bumps from the die's.
 
 Outline
 -------
 
-You size the core from the cell estimate by unit in the specification
-(section "Data flow" lists the units).
+The first synthesis gave 63,853 cells with about 9,800 um2 of cell area (run
+record "First synthesis and the choice of LANES"). Scan flops, the clock tree
+and repair are expected to bring the cells to about 11,800 um2. The 13 SRAMs
+take 25,280 um2 (8 x 2,793 um2 of banks and 2,936 um2 of the lane's delay
+lines), so cells and macros take about 37,080 um2.
 
-===========================================  =========
-Unit                                         Cells
-===========================================  =========
-FFT lane (one of two)                        33,000
-crossbar with select buffers and repeaters   11,000
-configuration store                          9,000
-segment peaks and history writer             5,000
-ingress, FIFO, scheduler, egress, BIST       8,000
-total with two lanes                         about 100,000
-===========================================  =========
+Utilization counts cells and macros over the core less the part of the
+keep-out that lies in it (78.92 x 78.92 um). At the 63% target the core would
+be 361 x 180 um. That height loses the fourth bump row, whose pads reach
+y = 185 on the die, so the die must be at least 185 um high. The trial core is
+therefore 370 x 185 um and the die 372.16 x 187.16 um, with 1.08 um on every
+side for the pins. Utilization is then 59.6%.
 
-At about 0.15 um2 a cell after scan and clock tree, the cells take
-15,000 um2. The SRAMs take 50,560 um2 (16 x 2,793 um2 of banks and
-2 x 2,936 um2 of delay lines). Utilization counts cells and macros over the
-core less the 6,400 um2 keep-out, so at 63% the core is
-65,560 / 0.63 + 6,400 = 110,460 um2. A 2:1 rectangle of that area is
-470 x 235 um. The die adds 1.08 um on every side for the pins.
-
-These figures are the estimate. The outline is fixed from the placed netlist
-at RTL freeze, with the same rule, and never shrinks below the bank rows
-(4 x 90.5 um + 24 + 80 um wide, 2 x 84 + 60 um high).
+The outline is fixed from the placed netlist at RTL freeze, at 63% where the
+area allows, and never lower than a 182.84 um core (the fourth bump row) at
+2:1. At that floor 63% needs 38,200 um2 of cells and macros, about 12,900 um2
+of placed cells. With the 11,800 um2 expected, the floor binds and
+utilization stays near 61%. The 63% target then cannot be met without giving
+up a VSS bump row, and it must be listed as a miss with this reason.
 
 Macro placement
 ---------------
 
-Carrier c owns banks 2c and 2c + 1, which hold its even and odd words. The
-two face each other across a 24 um channel, so that a lane reading
-consecutive words stays in one channel. The pairs stand back to back at a
-90.5 um pitch from the west edge, carriers 0 to 3 along the north edge and
-4 to 7 along the south edge. The kit's macros have every pin on the west
-edge, with the read outputs on the lower 37 um. The orientations below turn
-the pin edge toward the channel and the outputs toward the band.
+Carrier c owns banks ``u_bank_c<c>_p0`` and ``u_bank_c<c>_p1``, which hold
+its even and odd words. The two face each other across a 20 um channel, so a
+lane reading consecutive words stays in one channel. The pairs stand back to
+back at an 86.5 um pitch from x = 12, so the 346 um row is centred on the core
+and its middle lies at x = 185. The kit's macros have every pin on the west
+edge, with the read outputs on the lower 37 um. R180 on the west bank of a
+pair and MX on the east bank turn the pin edge toward the channel and the
+outputs up toward the band.
 
-=========  =====  ==============  ==============  ==================
-Carriers   Row    Bank 2c         Bank 2c + 1     Channel (x, um)
-=========  =====  ==============  ==============  ==================
-0 and 4    N, S   x = 0           x = 57.25       33.25 to 57.25
-1 and 5    N, S   x = 90.5        x = 147.75      123.75 to 147.75
-2 and 6    N, S   x = 181         x = 238.25      214.25 to 238.25
-3 and 7    N, S   x = 271.5       x = 328.75      304.75 to 328.75
-=========  =====  ==============  ==============  ==================
+========  ================  ================  ==================
+Carrier   Bank p0 (R180)    Bank p1 (MX)      Channel (x, um)
+========  ================  ================  ==================
+0         x = 12            x = 65.25         45.25 to 65.25
+1         x = 98.5          x = 151.75        131.75 to 151.75
+2         x = 185           x = 238.25        218.25 to 238.25
+3         x = 271.5         x = 324.75        304.75 to 324.75
+========  ================  ================  ==================
 
-North banks stand at y = 151 in MY (bank 2c) and R0 (bank 2c + 1), south
-banks at y = 0 in R180 and MX. The band thus runs from y = 84 to y = 151,
-67 um high, and its middle is x = 181, where the lanes' capture registers
-and funnel shifters sit. The rows end at x = 362, 29 um short of the
-keep-out, which starts at x = 391 and y = 156 in these coordinates.
+Every bank stands at y = 0, so the band runs from y = 84 to the north edge,
+101 um high. The keep-out starts at x = 291.08 and y = 106.08 in core
+coordinates. The strip between the bank row and the keep-out (x 291 to 370,
+y 84 to 106) holds the egress logic beside the east pins. The 12 um at each
+end of the row are too narrow for cells.
 
-Each FFT stage sits beside its own delay line, because its read and write
-loop runs every cycle. The lane SRAMs block M1 to M4 like the banks, so they
-stand east of channel 3, where no crossbar net runs. Every pin edge faces
-16 um or more of cells for its stage.
+The band holds the crossbar's later levels along its lower part, and the
+lane's capture register and funnel at x = 185. West of them stand the
+ingress receiver, FIFO, configuration store, history writer and scheduler.
+East of the middle stands the lane. Each FFT stage sits beside its own delay
+line, because its read and write loop runs every cycle. The lane SRAMs stand
+in three columns against the north edge, all in R0 with their pin edges
+west, and every pin edge faces 16 um of cells for its stage.
 
-======================  ======================  ======================
-Delay line              Lane 0                  Lane 1
-======================  ======================  ======================
-stage 1, 256x128        (412.56, 0) MY          (453.28, 0) R0
-stage 2, 256x64         (402, 84) MY            (344.75, 108.9) MX
-stage 3, 128x64         (402, 126.54) MY        (344.75, 86.76) MX
-stages 4, 5, 64x64 RF   (435, 84), (435,        (377.47, 122.9),
-                        112.54) R0              (377.47, 94.36) MX
-======================  ======================  ======================
+======================  ==================
+Delay line              Position (x, y)
+======================  ==================
+stage 1, 256x128        (273.36, 101)
+stage 2, 256x64         (240.64, 143)
+stage 3, 128x64         (240.64, 120.86)
+stages 4, 5, 64x64 RF   (216.28, 157), (216.28, 128.46)
+======================  ==================
 
-The two stage-1 SRAMs face a 24 um channel that holds both stage-1
-datapaths, below the keep-out. Lane 0's other delay lines stand in the band
-below the keep-out and lane 1's against the north row east of channel 3. The
-twiddle multipliers, the later stages, selector, rotator and egress spread
-over the band east of the middle and toward the east edge. Only the sample
-stream (32 bits, exponent and valid) travels from a funnel to its lane, one
-cycle over at most about 335 um (about 350 ps at SS with three repeaters).
+The stage-1 SRAM stands 1 um west of the keep-out. The columns leave the
+band's lower 17 um or more free of macros, where column 3 of the crossbar and
+the write bus to channel 3 pass. Only the sample stream (32 bits, exponent
+and valid) travels from the funnel to stage 1, one cycle over about 90 um.
+
+The lane's cells take about 6,900 um2 on the estimate, and the crossbar's
+east half about 500 um2, against 7,800 um2 left east of the middle once its
+SRAMs are out. That region would be about 95% full. The flow sets no region
+fence, so the placer spreads the lane's later stages west of the middle over
+the band's north part, where the west units take about 6,500 um2 of
+18,700 um2. The first placed trial run gives the density by region.
 
 The 80 x 80 um keep-out at the north-east corner of the die is a placement
 blockage and a routing blockage on M1 to M7, power included. Gaps under
-14 um between a macro and its neighbour get no taps and are blocked too.
+14 um between a macro and its neighbour or the core edge get no taps and are
+blocked too.
 
 .. list-table::
    :header-rows: 1
@@ -101,44 +105,52 @@ blockage and a routing blockage on M1 to M7, power included. Gaps under
      - west, within the band
      - 78
    * - ``bin_*``
-     - east, below the keep-out
+     - east, below the keep-out (y 2 to 104)
      - 165
    * - ``core_clk``, ``core_rst_n``, ``test_mode``, ``test_scan_en``, ``test_bist_*``
-     - south, in channel 2 near the middle
+     - south, in channel 2
      - 12
    * - ``test_scan_in``, ``test_scan_out``
-     - south, chains 0 to 15 in channel 1 and 16 to 31 in channel 3
+     - south, chains 0 to 15 in channel 1 and 16 to 31 in channel 2
      - 64
+
+The strip below the keep-out holds only about 110 pins at the 0.2 um pin
+spacing, so the ``bin_*`` pins also run down the edge beside the bank row.
+Their wires rise to the strip on M5 through the 12 um gap at the row's east
+end.
 
 Channels and tracks
 -------------------
 
-A channel carries the first crossbar level of its two banks, which is
-512 nets (256 bits for each lane) down to the band, and the write bus of
-about 270 nets up to the banks. The 24 um channel has 666 M3, 500 M5 and
-375 M7 vertical tracks, so these 780 nets take about half of them and leave
-the rest to the cells' own wiring, the straps and pin access.
+A channel carries the first crossbar level of its two banks, which is 256
+nets up to the band, and the write bus of about 270 nets down to the banks.
+Channels 1 and 2 also carry up to 44 pin nets from the south edge. The 20 um
+channel has 555 M3, 416 M5 and 312 M7 vertical tracks, so these nets take
+about 45% of them and leave the rest to the cells' own wiring, the straps and
+pin access.
 
-The band has 1,395 M4 and 1,046 M6 horizontal tracks, 2,441 in all, of
-which the straps take about a tenth of M6. The columns join in pairs
-before the middle (0 with 1 west of it, 2 with 3 east of it), so 512
-crossbar nets reach the middle from each side. The busiest cut lies just
-east of the middle (x = 200).
+The band has 2,104 M4 and 1,578 M6 horizontal tracks, 3,682 in all, of which
+the straps take about a tenth of M6. M6 over the bank row adds another 1,312
+tracks. The columns join in pairs before the middle
+(0 with 1 west of it, 2 with 3 east of it), so 256 crossbar nets reach the
+middle from each side. The busiest cut lies just east of the middle
+(x = 200).
 
 =====================================================  ============
 Nets across x = 200                                    Count
 =====================================================  ============
-crossbar from columns 2 and 3 (2 lanes x 256)          512
+crossbar from columns 2 and 3                          256
 write bus to channels 2 and 3 (data, row, bank)        about 280
-sample streams to the lanes (2 x 37)                   about 74
-window descriptors to the lanes (mask, step, tag)      about 280
+sample stream to the lane                              about 37
+window descriptor to the lane (mask, step, tag)        about 140
 acknowledges, drop reports and memory test             about 60
-total                                                  about 1,200
+total                                                  about 770
 =====================================================  ============
 
-That is half of the band's tracks at the cut. A column of lane SRAMs in the
-band blocks M1 to M4 over most of the band's height, so none stands between
-channels 2 and 3, where the crossbar nets of column 3 and the write bus pass.
+That is about a fifth of the band's tracks. At x = 280, where the stage-1
+SRAM leaves M4 only below y = 101, the crossbar from column 3, the write bus
+to channel 3 and the lane's beats to egress (about 750 nets) take M6 over the
+SRAM and the bank row.
 
 One-cycle history read
 ----------------------
@@ -161,24 +173,25 @@ the same after the 5% data derate (385 / 1.05)                       366
 ===================================================================  =====
 
 The crossbar is an AND-OR tree of LVT cells with registered one-hot selects.
-The longest route from a bank's output pin to a capture register is about
-225 um. The chain below is timed from the kit's SS Liberty and wire RC.
+The longest route runs from the lowest output pin of an end bank (carrier 0
+or 3) up its channel and along the band to the capture register, about
+180 um. The chain below was timed with the static timer on the kit's SS
+Liberty and the platform's layer RC. The falling edge arrives later and is
+shown.
 
 ======================================  =======  =====  =====
 Stage                                   Load     Cell   Wire
 ======================================  =======  =====  =====
-AO22x2, 47 um down the channel          8.6 fF   49     4
-OR2x2, north and south channels join    1.4 fF   35     0
-BUFx4, 136 um on M6                     24 fF    59     20
-OR2x2, columns 2 and 3 join             5.8 fF   54     1
-OR2x2, the two halves join              1.5 fF   33     0
-total                                   \        230    25
+AO22x2, 40 um up the channel on M5      7.4 fF   50     3
+BUFx4, 130 um on M6                     23.4 fF  58     17
+OR2x2, columns join                     1.4 fF   37     0
+OR2x2, the two halves join              1.5 fF   29     0
+total                                   \        174    20
 ======================================  =======  =====  =====
 
-The chain takes 255 ps, or 268 ps with the 5% derate, which leaves 98 ps
-of the 366 ps. If the router takes the long run on M4 with
-a quarter more length, the chain grows to about 347 ps and keeps only 19 ps,
-so the first placed trial run must show these nets on M6 or M7.
+The chain takes 194 ps, or 204 ps with the 5% derate, which leaves 162 ps
+of the 366 ps. If the router takes the long run on M4 with a quarter more
+length, the chain grows to 227 ps and still keeps 128 ps.
 
 The select path is an SDFHx1 select register (70 ps), a BUFx6f over 30 um
 and four BUFx12f that drive 64 AO22 inputs each. It reaches the AND-OR
@@ -190,7 +203,7 @@ SRAM clock advance
 ------------------
 
 Every SRAM input needs 50 ps of hold at every corner, by the typical view.
-Hold buffers would take about three cells for each of some 5,400 macro
+Hold buffers would take about three cells for each of some 2,600 macro
 inputs at FF. The SRAM clock pins are therefore clocked ahead of the
 registers that drive them by an advance A. The hold check at an SRAM input
 driven from a register beside it, with OCV over the whole clock path, is:
@@ -211,8 +224,8 @@ The setup check at the same input bounds A from above:
 1.05 (78 ps + path) <= 709 - 21 - 50 - 28 - A. With inputs registered
 beside the macro (path under 100 ps), A may reach about 420 ps at SS. Hold
 at a register that captures an SRAM output directly allows about 175 ps at
-FF (196 ps of derated clock to output, less 24 ps). The
-advance gains the read path at most the select path's lead.
+FF (196 ps of derated clock to output, less 24 ps). The advance gains the
+read path at most the select path's lead.
 
 The advance is built as buffer levels, whose delay scales with the corner
 (about 45 ps a level at SS and 25 ps at FF), so it is set at FF. The window
@@ -223,13 +236,12 @@ These figures are estimates from the typical views.
 Clock structure
 ---------------
 
-``core_clk`` enters on the south edge in channel 2, at x of about 226,
-near the middle of the die, and rises through the channel to the middle of
-the band. A spine runs east and west along the band's centre line
-(y = 117.5). Branches go up and down each channel for the banks and the
-crossbar's first level, into the west end for the ingress FIFO's read side,
-configuration store, writer and scheduler, and into the lane region. The
-SRAM clock pins hang on the branches two levels ahead of the register
+``core_clk`` enters on the south edge in channel 2, at x of about 228, and
+rises through the channel into the band. A spine runs east and west along
+the band just above the bank row (y of about 95), from the ingress region to
+the egress strip. Branches go down each channel for the banks and the
+crossbar's first level, up into the west units and into the lane region.
+The SRAM clock pins hang on the branches two levels ahead of the register
 leaves. They are taken off the tree before it is built and tied to those
 taps afterwards, so that the tree builder neither balances them with the
 registers nor puts them on a tree of their own.
@@ -249,9 +261,9 @@ Scan
 There are 32 chains. Chain 0 holds the ``rx_clk`` flops and chains 1 to 31
 the ``core_clk`` flops, so no chain crosses a domain. The chains are stitched
 by placement after a first global placement. Their pins are split between
-channels 1 and 3 on the south edge. Chain 0 is the longest (about 1,300
-flops) and sets the shift length. ``test_scan_en`` gets a buffer tree of its
-own, at most 24 loads a buffer.
+channels 1 and 2 on the south edge. Chain 0 is the longest (about 1,300
+flops, against about 510 on each other chain) and sets the shift length.
+``test_scan_en`` gets a buffer tree of its own, at most 24 loads a buffer.
 
 Bumps
 -----
@@ -259,22 +271,23 @@ Bumps
 The package's bumps are the only feed points. They lie on M9 at a 50 um
 pitch from (25, 25) um from the die's lower-left corner, in rows that
 alternate VDD and VSS, the first row VDD. Each bump lands on a 20 um square
-M9 pad. A bump whose pad would reach into the keep-out is absent.
+M9 pad. A bump whose pad would reach into the keep-out or off the die is
+absent.
 
 =======  ======  ==========================================  =========
 Row      Net     Columns (x, um)                             Bumps
 =======  ======  ==========================================  =========
-y = 25   VDD     25, 75, ..., 425                            9
-y = 75   VSS     25, 75, ..., 425                            9
-y = 125  VDD     25, 75, ..., 425                            9
-y = 175  VSS     25 to 375, (425, 175) absent                8
-y = 225  VDD     25 to 375, (425, 225) absent                8
+y = 25   VDD     25, 75, ..., 325                            7
+y = 75   VSS     25, 75, ..., 325                            7
+y = 125  VDD     25 to 275, (325, 125) absent                6
+y = 175  VSS     25 to 275, (325, 175) absent                6
 =======  ======  ==========================================  =========
 
-That gives 26 VDD and 17 VSS bumps. The missing VSS bump at (425, 175)
-would have fed the region below the keep-out from y = 175, so that region
-draws VSS from the row at y = 75, up to 80 um away, and from the M9 straps
-that cross the keep-out.
+That gives 13 VDD and 13 VSS bumps. The missing VDD bump at (325, 125)
+would have fed the strip below the keep-out from about 20 um. The strip
+keeps VSS from the bump at (325, 75) just below it, but draws VDD from
+(325, 25) and, through the M9 straps that cross the keep-out, from
+(275, 125), each about 60 um away.
 
 Power grid
 ----------
@@ -308,12 +321,14 @@ M9 are given a cut pitch of their own, because the grid generator's default
 via spacing between M6 and M7 breaks the deck's rule for V6.
 
 Only the M8 and M9 straps cross the keep-out, and they have no via to M7
-there. In die coordinates the keep-out starts at y = 157, so the M8 pair at
-y = 175 lies inside it east of x = 392 and cannot feed the cells below. An
-added VSS strap on M8 runs just below the keep-out's lower edge to the east
-edge, with vias to M7. It is tied to the M9 VSS straps that cross the
-keep-out, which the pad at (375, 175) feeds through the M8 strap at y = 175,
-so the region below the keep-out also draws VSS from that row.
+there. In die coordinates the keep-out starts at x = 292.16 and y = 107.16,
+so the M8 pairs at y = 125, 150 and 175 lie inside it east of x = 292 and
+cannot feed the cells below. The pair at y = 100 runs through the strip. An
+added VDD strap on M8 runs just below the keep-out's lower edge to the east
+edge, with vias to M7. It is tied to the M9 VDD straps that cross the
+keep-out, which the pad at (275, 125) feeds through the M8 strap at
+y = 125, so the strip draws VDD from that row as well as from the row at
+y = 25.
 
 IR budget
 ---------
@@ -329,23 +344,25 @@ Figure                                             VDD         VSS
 supply                                             630 mV      630 mV
 limit at 1.25 times the workload, 3%               18.9 mV     18.9 mV
 limit at the workload, 2.4%                        15.1 mV     15.1 mV
-bumps                                              26          17
-SRAM power, by the specification's estimates       74 mW       74 mW
+bumps                                              13          13
+SRAM power, by the specification's estimates       37 mW       37 mW
 =================================================  ==========  ==========
 
-VSS is the weaker rail, with a third fewer bumps, and its worst point is
-expected below the keep-out. The design review (row 10) estimated that the
-SRAMs alone drop about 13 mV there at 1.25 times the workload, with all ten
-lane SRAMs (26 mW) below the keep-out, which is 10.4 mV at the workload. With
-the placement above, 17 mW of lane SRAMs stand there, so the estimate scales
-to about 6.8 mV at the workload and leaves about 8 mV for the lane cells.
-This is an estimate. The IR run gives the worst drop per rail and its
-instance, and the IR map is recorded with the workload used.
+The two rails have the same number of bumps. VDD is expected to be the
+weaker rail beside the keep-out, but the strip there holds only the egress
+logic. The lane's SRAMs (13 mW) stand within about 25 um of the bumps at
+(275, 125) and (275, 175). The design review (row 10) put the drop of 26 mW
+of lane SRAMs 80 um from their bumps at about 10.4 mV at the workload.
+Scaled by current and distance, the lane's SRAMs now drop about 2 mV, which
+leaves about 13 mV for the lane cells. This is an estimate. The IR run gives
+the worst drop per rail and its instance, and the IR map is recorded with
+the workload used.
 
 Figures to confirm
 ------------------
 
-The first placed trial run replaces the estimates above: the cell count and
-area, the outline, the lane SRAM positions, the track use at x = 200 and in
-the channels, the crossbar chain and its layers, the clock insertion delay
-and the advance at both corners. The IR run confirms the strap widths.
+The first placed trial run replaces the estimates above: the cell area, the
+utilization and the outline at RTL freeze, the density east of the middle,
+the track use at x = 200 and in the channels, the crossbar chain and its
+layers, the clock insertion delay and the advance at both corners. The IR
+run confirms the strap widths and the feed of the strip below the keep-out.

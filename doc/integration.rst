@@ -1,11 +1,16 @@
 Micrometer-ULRX integration notes
 =================================
 
-Micrometer-ULRX is one flat ASAP7 block of about 470 x 235 um that the chip
-places four times, each instance serving eight beam carriers. It is fed only
-from the package's bumps and carries its own power grid up to M9. These notes
-describe the plan. The hand-off views are built by make from the final routed
-database, and until sign-off passes their figures are not final.
+Micrometer-ULRX is one flat ASAP7 block that the chip places four times. The
+trial outline is a 370 x 185 um core in a 372.16 x 187.16 um die, and the
+outline is fixed at RTL freeze. The block is built with one FFT lane, so each
+instance serves four beam carriers, numbered 0 to 3 at its ingress. Sample
+beats of carriers 4 to 7 are accepted and discarded and their configuration
+packets refused (interface specification, section "Ingress beats"). The block
+contains 13 SRAMs: eight history banks and the lane's five delay lines. It is
+fed only from the package's bumps and carries its own power grid up to M9.
+These notes describe the plan. The hand-off views are built by make from the
+final routed database, and until sign-off passes their figures are not final.
 
 Clocks and resets
 -----------------
@@ -60,7 +65,8 @@ start, so the chip reads them at any time after done rises.
 Keep-out
 --------
 
-The 80 x 80 um square at the die's north-east corner holds the chip's process
+The 80 x 80 um square at the die's north-east corner (x 292.16 to 372.16,
+y 107.16 to 187.16 from the die's lower-left corner) holds the chip's process
 monitor and thermal sensor. The block places no cell, macro, signal route or
 bump there and routes no supply on M1 to M7 there. Only the block's M8 and M9
 power straps cross it. The keep-out's north and east sides lie on the
@@ -71,9 +77,10 @@ Bumps and grid
 --------------
 
 The block's supply pins are its bump pads, 20 um squares on M9 at a 50 um
-pitch from (25, 25) um from the die's lower-left corner, in rows that
-alternate VDD and VSS. The keep-out removes the bumps at (425, 175) and
-(425, 225), which leaves 26 VDD and 17 VSS bumps. The grid description
+pitch from (25, 25) um from the die's lower-left corner, in four rows that
+alternate VDD and VSS, the first row VDD, and seven columns from x = 25 to
+325. The keep-out removes the bumps at (325, 125) and (325, 175), which
+leaves 13 VDD and 13 VSS bumps. The grid description
 (bump map, pads, strap layers, widths and pitches) is given in the
 floorplan, clocking and power document (section "Power grid").
 
@@ -104,9 +111,11 @@ SDC                   the ``func`` and ``shift`` constraints
 Not yet verified
 ----------------
 
-Nothing above has been measured on a layout yet. The outline, the port
-timing with the real clock tree, the IR drop and the Liberty views are
-plan figures until the final routed database signs off. The SRAM timing
-rests on typical-only views and is an estimate at both corners. Whether
-the chip's four instances and their neighbours stay within the chip's IR
-budget is not checked at this level.
+Nothing above has been measured on a layout yet. The die must stay at least
+185 um high to keep the fourth bump row, so utilization is expected near 61%
+at RTL freeze, short of the 63% target. The outline, the port timing with the
+real clock tree, the IR drop and the Liberty views are plan figures until the
+final routed database signs off. The SRAM timing rests on typical-only views
+and is an estimate at both corners. Whether the chip's four instances and
+their neighbours stay within the chip's IR budget is not checked at this
+level.
