@@ -92,8 +92,10 @@ module ulrx_scan_tb;
         for (int cycle = 0; cycle < cycles; cycle++) begin
             @(negedge core_clk);
             for (int chain = 0; chain < CHAINS; chain++) begin
-                int sent = cycle - CHAIN_LENGTH[chain];
-                logic seen = test_scan_out[chain];
+                int sent;
+                logic seen;
+                sent = cycle - CHAIN_LENGTH[chain];
+                seen = test_scan_out[chain];
                 if (arrival[chain] < 0 && cycle > flush_one && seen === (1'b1 ^ CHAIN_INVERTS[chain]))
                     arrival[chain] = cycle - flush_one;
                 if (sent >= 0) begin
@@ -114,7 +116,8 @@ module ulrx_scan_tb;
         // Report every chain
         failures = 0;
         for (int chain = 0; chain < CHAINS; chain++) begin
-            bit good = arrival[chain] == CHAIN_LENGTH[chain] && mismatches[chain] == 0 && unknowns[chain] == 0;
+            bit good;
+            good = arrival[chain] == CHAIN_LENGTH[chain] && mismatches[chain] == 0 && unknowns[chain] == 0;
             $display("scan: chain %2d: traced %0d, marker after %0d, %0d mismatches, %0d unknown%s",
                      chain, CHAIN_LENGTH[chain], arrival[chain], mismatches[chain], unknowns[chain], good ? "" : "  FAIL");
             failures += !good;
