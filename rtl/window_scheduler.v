@@ -484,9 +484,21 @@ module window_scheduler #(
 
     // Issue the candidate to a ready lane, lane 0 first.
     // A lane keeps lane_ready high until it sees an issue, so the registered decision is safe.
+    // Hold issue from the memory test's request until the restart that ends it has flushed the queue,
+    // because the request falls a few cycles before the writer's restart reaches this unit.
+    reg bist_hold;
+
+    always @(posedge clk) begin
+        if (!rst_n || flush) begin
+            bist_hold <= 1'b0;
+        end else if (bist_request) begin
+            bist_hold <= 1'b1;
+        end
+    end
+
     wire [LANES-1:0] lane_free = lane_ready & ~issue_valid;
     assign issue_go = candidate_judged && !candidate_stale && !candidate_expired && !candidate_deadline
-                    && !bist_request && |lane_free;
+                    && !bist_request && !bist_hold && |lane_free;
     assign candidate_leave = issue_go || candidate_drop || candidate_discard;
     assign candidate_consume = issue_go || (candidate_drop && !candidate_expired);
     wire issue_lane = !lane_free[0];
