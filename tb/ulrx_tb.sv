@@ -1,0 +1,1239 @@
+// Micrometer-ULRX testbench
+
+`timescale 1ns / 1ps
+
+module ulrx_tb;
+  import ulrx_tb_pkg::*;
+
+  // Ports
+  logic rx_clk = 0;
+  logic rx_rst_n = 0;
+  logic s_axis_tvalid = 0;
+  logic s_axis_tready;
+  logic [63:0] s_axis_tdata = '0;
+  logic [8:0] s_axis_tuser = '0;
+  logic s_axis_tlast = 0;
+  logic core_clk = 0;
+  logic core_rst_n = 0;
+  logic bin_valid;
+  logic bin_ready = 0;
+  logic [127:0] bin_data;
+  logic [34:0] bin_tag;
+  logic test_mode = 0;
+  logic test_scan_en = 0;
+  logic [31:0] test_scan_in = '0;
+  logic [31:0] test_scan_out;
+  logic test_bist_start = 0;
+  logic test_bist_done;
+  logic test_bist_fail;
+  logic [4:0] test_bist_fail_id;
+
+  ulrx dut (
+    .rx_clk(rx_clk),
+    .rx_rst_n(rx_rst_n),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tlast(s_axis_tlast),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .bin_valid(bin_valid),
+    .bin_ready(bin_ready),
+    .bin_data(bin_data),
+    .bin_tag(bin_tag),
+    .test_mode(test_mode),
+    .test_scan_en(test_scan_en),
+    .test_scan_in(test_scan_in),
+    .test_scan_out(test_scan_out),
+    .test_bist_start(test_bist_start),
+    .test_bist_done(test_bist_done),
+    .test_bist_fail(test_bist_fail),
+    .test_bist_fail_id(test_bist_fail_id)
+  );
+
+  // Lanes of the block as the specification sets them; carriers 0 to 4 x lanes - 1 are served
+  int lanes = 1;
+
+  ulrx_model model;
+  random_source rng;
+  random_source ready_rng;
+  string test_name;
+  int seed;
+  int bench_errors = 0;
+
+  longint core_cycle = 0;
+  longint rx_cycle = 0;
+  realtime reset_change_time = -1.0;
+  bit checks_on = 0;
+
+  // Reset assertion is synchronized, so a port may stay open for a few edges
+  int port_close_edges = 4;
+  int rx_edges_in_reset = 0;
+  int core_edges_in_reset = 0;
+  int rx_open_edges = 0;
+  int core_open_edges = 0;
+
+  // Clocks
+  int core_period_ps;
+  int rx_period_ps = 2035;
+  int rx_phase_ps = 0;
+
+  initial begin
+    real period_ns = 0.709;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_period_ps = int'(period_ns * 1000.0);
+    forever begin
+      #(real'(core_period_ps / 2) / 1000.0) core_clk = 1;
+      #(real'(core_period_ps - core_period_ps / 2) / 1000.0) core_clk = 0;
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("rx_phase_ps=%d", rx_phase_ps));
+    #(real'(rx_phase_ps) / 1000.0);
+    forever begin
+      #(real'(rx_period_ps / 2) / 1000.0) rx_clk = 1;
+      #(real'(rx_period_ps - rx_period_ps / 2) / 1000.0) rx_clk = 0;
+    end
+  end
+
+  function automatic void fail(string message);
+    bench_errors++;
+    if (bench_errors <= 40)
+      $display("ERROR at %0t ps (core cycle %0d): %s", $time, core_cycle, message);
+  endfunction
+
+  // Ingress driver, AXI4-Stream: a beat is held until it is taken
+  ingress_beat_t drive_queue[$];
+  ingress_beat_t drive_current;
+  bit drive_holding = 0;
+  longint accepted_beats = 0;
+
+  always @(posedge rx_clk) begin
+    rx_cycle++;
+    if (!rx_rst_n || !core_rst_n) begin
+      if ($realtime != reset_change_time)
+        rx_edges_in_reset++;
+      if (s_axis_tready !== 1'b0 && rx_edges_in_reset > rx_open_edges)
+        rx_open_edges = rx_edges_in_reset;
+      if (checks_on && rx_edges_in_reset > port_close_edges && s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready is %b at the rx_clk edge %0d after a reset pin fell", s_axis_tready,
+                       rx_edges_in_reset));
+    end else begin
+      rx_edges_in_reset = 0;
+    end
+    if (checks_on && rx_rst_n && core_rst_n && $isunknown(s_axis_tready))
+      fail("s_axis_tready is unknown");
+    if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+      model.accept(s_axis_tdata, s_axis_tuser, s_axis_tlast, core_cycle);
+      accepted_beats++;
+      drive_holding = 0;
+    end
+    if (!rx_rst_n) begin
+      if (drive_holding)
+        drive_queue.push_front(drive_current);
+      drive_holding = 0;
+      s_axis_tvalid <= 0;
+    end else if (!drive_holding) begin
+      if (drive_queue.size() > 0 && drive_queue[0].due <= rx_cycle) begin
+        drive_current = drive_queue.pop_front();
+        drive_holding = 1;
+        s_axis_tvalid <= 1;
+        s_axis_tdata <= drive_current.data;
+        s_axis_tuser <= drive_current.user;
+        s_axis_tlast <= drive_current.last;
+      end else begin
+        s_axis_tvalid <= 0;
+      end
+    end
+  end
+
+  // Egress monitor and bin_ready
+  int ready_percent = 100;
+  bit ready_low = 0;
+  bit held_valid = 0;
+  logic [127:0] held_data;
+  logic [34:0] held_tag;
+  longint egress_beats = 0;
+  bit bist_running = 0;
+  bit bist_done_seen = 0;
+  logic bist_done_previous = 0;
+  longint bist_start_cycle = 0;
+
+  always @(posedge core_clk) begin
+    bit ready_now;
+    ready_now = bin_ready;
+    core_cycle++;
+    if (!core_rst_n) begin
+      if ($realtime != reset_change_time)
+        core_edges_in_reset++;
+      if (bin_valid !== 1'b0 && core_edges_in_reset > core_open_edges)
+        core_open_edges = core_edges_in_reset;
+    end else begin
+      core_edges_in_reset = 0;
+    end
+    if (checks_on) begin
+      if (!core_rst_n && core_edges_in_reset > port_close_edges && bin_valid !== 1'b0)
+        fail($sformatf("bin_valid is %b at the core_clk edge %0d after core_rst_n fell", bin_valid,
+                       core_edges_in_reset));
+      if (core_rst_n && $isunknown(bin_valid))
+        fail("bin_valid is unknown");
+      if (bin_valid === 1'b1 && ($isunknown(bin_tag) || $isunknown(bin_data)))
+        fail("bin_tag or bin_data unknown while bin_valid is high");
+      if (test_scan_out !== '0)
+        fail($sformatf("test_scan_out is %h in functional operation", test_scan_out));
+      if (held_valid && core_rst_n) begin
+        if (bin_valid !== 1'b1)
+          fail("bin_valid fell before the beat was taken");
+        else if (bin_data !== held_data || bin_tag !== held_tag)
+          fail($sformatf("beat changed while bin_ready was low: tag %h -> %h", held_tag, bin_tag));
+      end
+    end
+    if (bin_valid === 1'b1 && ready_now) begin
+      model.egress(bin_data, bin_tag, core_cycle);
+      egress_beats++;
+    end
+    held_valid = (bin_valid === 1'b1) && !ready_now && core_rst_n;
+    held_data = bin_data;
+    held_tag = bin_tag;
+
+    // Memory test flags
+    if (bist_running) begin
+      if (core_cycle - bist_start_cycle > 16 && core_cycle - bist_start_cycle < 20
+          && (test_bist_done !== 1'b0 || test_bist_fail !== 1'b0))
+        fail($sformatf("memory test flags done %b fail %b did not fall at the start", test_bist_done,
+                       test_bist_fail));
+      if (core_cycle - bist_start_cycle > 20 && test_bist_done === 1'b1 && !bist_done_seen) begin
+        bist_done_seen = 1;
+        model.bist_end(core_cycle);
+        $display("PROGRESS: memory test done after %0d cycles, fail %b, fail id %0d",
+                 core_cycle - bist_start_cycle, test_bist_fail, test_bist_fail_id);
+      end
+    end
+    if (checks_on && bist_done_seen && bist_done_previous === 1'b1 && test_bist_done !== 1'b1)
+      fail("test_bist_done fell without a new start");
+    bist_done_previous = test_bist_done;
+
+    model.tick(core_cycle, ready_now);
+
+    if (ready_low)
+      bin_ready <= 0;
+    else if (ready_percent >= 100)
+      bin_ready <= 1;
+    else
+      bin_ready <= (ready_rng.range(0, 99) < ready_percent);
+  end
+
+  // Watchdog
+  initial begin
+    longint limit_us = 1000;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(real'(limit_us) * 1000.0);
+    fail($sformatf("watchdog: the run did not end within %0d us", limit_us));
+    finish_run();
+  end
+
+  // Stimulus staging
+  typedef struct {
+    int offsets[4];
+    int map[RBS];
+    int steps[4];
+  } config_t;
+
+  ingress_beat_t stage[$];
+  real cursor[8];
+  real spacing[8];
+  int amplitude[8];
+  int next_symbol[8];
+  int sequence_number = 1;
+
+  function automatic int unsigned random_sample(int carrier, bit peak);
+    int si;
+    int sq;
+    if (amplitude[carrier] < 0) begin
+      si = rng.range(-32768, 32767);
+      sq = rng.range(-32768, 32767);
+    end else begin
+      si = rng.range(-amplitude[carrier], amplitude[carrier]);
+      sq = rng.range(-amplitude[carrier], amplitude[carrier]);
+      if (peak)
+        si = rng.range(0, 1) ? amplitude[carrier] : -amplitude[carrier];
+    end
+    return {sq[15:0], si[15:0]};
+  endfunction
+
+  function automatic ingress_beat_t sample_beat(int carrier, bit first, int symbol, real due);
+    ingress_beat_t beat;
+    beat.data[31:0] = random_sample(carrier, 1);
+    beat.data[63:32] = random_sample(carrier, 0);
+    beat.user = {1'b0, 4'(symbol), first, 3'(carrier)};
+    beat.last = rng.range(0, 7) == 0;
+    beat.due = longint'(due);
+    return beat;
+  endfunction
+
+  function automatic void put_samples(int carrier, int beats);
+    for (int i = 0; i < beats; i++) begin
+      stage.push_back(sample_beat(carrier, 0, rng.range(0, 15), cursor[carrier]));
+      cursor[carrier] += spacing[carrier];
+    end
+  endfunction
+
+  function automatic void put_symbol_beats(int carrier, int symbol, int beats);
+    stage.push_back(sample_beat(carrier, 1, symbol, cursor[carrier]));
+    cursor[carrier] += spacing[carrier];
+    put_samples(carrier, beats - 1);
+  endfunction
+
+  function automatic int symbol_beats(int symbol);
+    return (symbol == 0) ? 1112 : 1096;
+  endfunction
+
+  function automatic void put_symbol(int carrier);
+    int symbol = next_symbol[carrier];
+    put_symbol_beats(carrier, symbol, symbol_beats(symbol));
+    next_symbol[carrier] = (symbol + 1) % 14;
+  endfunction
+
+  function automatic void packet_beats(int carrier, int sequence_id, bit with_offsets, bit with_map,
+                                       bit with_steps, config_t cfg, output ingress_beat_t beats[$]);
+    ingress_beat_t beat;
+    logic [255:0] map_word = '0;
+    beats.delete();
+    beat.user = {1'b1, 4'(0), 1'b1, 3'(carrier)};
+    beat.data = '0;
+    beat.data[7:0] = sequence_id[7:0];
+    beat.data[8] = with_offsets;
+    beat.data[9] = with_map;
+    beat.data[10] = with_steps;
+    beat.last = 0;
+    beat.due = 0;
+    beats.push_back(beat);
+    beat.user[3] = 0;
+    if (with_offsets) begin
+      for (int g = 0; g < 4; g++)
+        beat.data[16*g +: 16] = 16'(cfg.offsets[g]);
+      beats.push_back(beat);
+    end
+    if (with_map) begin
+      for (int r = 0; r < RBS; r++)
+        map_word[2*r +: 2] = 2'(cfg.map[r]);
+      for (int i = 0; i < 4; i++) begin
+        beat.data = map_word[64*i +: 64];
+        beats.push_back(beat);
+      end
+    end
+    if (with_steps) begin
+      for (int g = 0; g < 4; g++)
+        beat.data[16*g +: 16] = 16'(cfg.steps[g]);
+      beats.push_back(beat);
+    end
+    beats[beats.size() - 1].last = 1;
+  endfunction
+
+  function automatic void put_beats(input ingress_beat_t beats[$], input real due);
+    foreach (beats[i]) begin
+      ingress_beat_t beat = beats[i];
+      beat.due = longint'(due);
+      stage.push_back(beat);
+    end
+  endfunction
+
+  function automatic void put_packet(int carrier, bit with_offsets, bit with_map, bit with_steps,
+                                     config_t cfg, real due);
+    ingress_beat_t beats[$];
+    packet_beats(carrier, sequence_number, with_offsets, with_map, with_steps, cfg, beats);
+    sequence_number = (sequence_number + 1) % 256;
+    put_beats(beats, due);
+  endfunction
+
+  // Stable merge of the staged beats into the driver queue by due cycle
+  function automatic void commit();
+    ingress_beat_t source[];
+    ingress_beat_t target[];
+    int n = stage.size();
+    source = new[n];
+    target = new[n];
+    foreach (stage[i])
+      source[i] = stage[i];
+    for (int width = 1; width < n; width *= 2) begin
+      for (int low = 0; low < n; low += 2 * width) begin
+        int middle = (low + width < n) ? low + width : n;
+        int high = (low + 2 * width < n) ? low + 2 * width : n;
+        int i = low;
+        int j = middle;
+        for (int k = low; k < high; k++) begin
+          if (i < middle && (j >= high || source[i].due <= source[j].due)) begin
+            target[k] = source[i];
+            i++;
+          end else begin
+            target[k] = source[j];
+            j++;
+          end
+        end
+      end
+      source = target;
+      target = new[n];
+    end
+    for (int i = 0; i < n; i++)
+      drive_queue.push_back(source[i]);
+    stage.delete();
+  endfunction
+
+  function automatic void random_config(inout config_t cfg, input int groups, input bit random_offsets);
+    int count[4] = '{0, 0, 0, 0};
+    int enabled[$];
+    for (int g = 0; g < 4; g++)
+      if (groups[g])
+        enabled.push_back(g);
+    for (int r = 0; r < RBS; r++) begin
+      cfg.map[r] = enabled[rng.range(0, enabled.size() - 1)];
+      count[cfg.map[r]]++;
+    end
+    foreach (enabled[i])
+      if (count[enabled[i]] == 0)
+        cfg.map[rng.range(0, RBS - 1) / 4 * 4 + i] = enabled[i];
+    for (int g = 0; g < 4; g++) begin
+      cfg.steps[g] = rng.range(0, 65535);
+      cfg.offsets[g] = random_offsets ? rng.range(-512, 511) : 0;
+    end
+  endfunction
+
+  function automatic void contiguous_map(inout config_t cfg, input int first0, input int first1, input int first2,
+                                       input int first3);
+    for (int r = 0; r < RBS; r++)
+      cfg.map[r] = (r >= first3) ? 3 : (r >= first2) ? 2 : (r >= first1) ? 1 : 0;
+  endfunction
+
+  function automatic void start_phase(int carrier, real beats_per_cycle, real offset);
+    cursor[carrier] = real'(rx_cycle) + 8.0 + offset;
+    spacing[carrier] = 1.0 / beats_per_cycle;
+  endfunction
+
+  // Waiting helpers
+  task automatic wait_core(longint cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_driver();
+    while (drive_queue.size() > 0 || drive_holding)
+      @(posedge rx_clk);
+  endtask
+
+  task automatic drain(longint limit);
+    longint start = core_cycle;
+    wait_driver();
+    while (model.busy() && core_cycle - start < limit)
+      wait_core(64);
+    wait_core(2000);
+    if (model.busy())
+      fail("drain: windows still in flight in the model");
+  endtask
+
+  task automatic drain_and_check(longint limit);
+    drain(limit);
+    model.resolve(core_cycle, 0);
+  endtask
+
+  // Resets at their minimum length of 32 rx_clk cycles
+  task automatic pulse_reset(bit core, bit receiver, real low_ns);
+    realtime fall = $realtime;
+    reset_change_time = $realtime;
+    rx_open_edges = 0;
+    core_open_edges = 0;
+    if (core)
+      core_rst_n = 0;
+    if (receiver)
+      rx_rst_n = 0;
+
+    // Let the model reset once both ports must be closed
+    repeat (port_close_edges + 1)
+      @(posedge rx_clk);
+    if (core)
+      model.core_reset(core_cycle);
+    else
+      model.receiver_reset(core_cycle, 160);
+    #(low_ns - ($realtime - fall));
+    $display("PROGRESS: reset released after %0.3f ns, s_axis_tready open for %0d rx_clk edges and bin_valid for %0d core_clk edges after the fall",
+             $realtime - fall, rx_open_edges, core_open_edges);
+    reset_change_time = $realtime;
+    core_rst_n = 1;
+    rx_rst_n = 1;
+  endtask
+
+  real minimum_reset_ns = 32.0 * 2.0345;
+
+  // Ingress ready after release: must rise within 16 rx_clk cycles
+  task automatic check_ready_after_reset(string which);
+    int cycles = 0;
+    while (s_axis_tready !== 1'b1 && cycles < 40) begin
+      @(posedge rx_clk);
+      cycles++;
+    end
+    if (cycles > 16)
+      fail($sformatf("s_axis_tready rose %0d rx_clk cycles after the %s reset ended", cycles, which));
+    else
+      $display("PROGRESS: s_axis_tready high %0d rx_clk cycles after the %s reset", cycles, which);
+  endtask
+
+  task automatic initial_reset();
+    core_rst_n = 0;
+    rx_rst_n = 0;
+    checks_on = 0;
+    #(200.0);
+    @(posedge core_clk);
+    checks_on = 1;
+    reset_change_time = $realtime;
+    core_rst_n = 1;
+    rx_rst_n = 1;
+    repeat (40) @(posedge rx_clk);
+    if (s_axis_tready !== 1'b1)
+      fail("s_axis_tready not high 40 rx_clk cycles after the first reset");
+  endtask
+
+  // Figures
+  function automatic int window_cycles_figure(input longint times[$]);
+    longint sorted[$];
+    real total = 0.0;
+    int count = 0;
+    int start = 0;
+    sorted = times;
+    sorted.sort();
+    for (int i = 1; i <= sorted.size(); i++) begin
+      if (i == sorted.size() || sorted[i] - sorted[i - 1] > 2100) begin
+        if (i - start >= 2 * lanes) begin
+          string text = "";
+          for (int k = start; k + lanes < i; k++) begin
+            total += real'(sorted[k + lanes] - sorted[k]);
+            text = {text, $sformatf(" %0d", sorted[k + lanes] - sorted[k])};
+            count++;
+          end
+          $display("PROGRESS: burst of %0d final beats from cycle %0d, spacing per lane:%s", i - start,
+                   sorted[start], text);
+        end
+        start = i;
+      end
+    end
+    if (count == 0)
+      return -1;
+    return int'(total / count);
+  endfunction
+
+  task automatic finish_run();
+    model.resolve(core_cycle, 1);
+    model.report();
+    $display("PROGRESS: %0d beats accepted, %0d egress beats, %0d core cycles", accepted_beats, egress_beats,
+             core_cycle);
+    if (numeric::range_errors != 0)
+      fail($sformatf("model values left 16 bits %0d times", numeric::range_errors));
+    if (model.errors + bench_errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors", model.errors + bench_errors);
+      $error("bench failed");
+      $finish;
+    end
+  endtask
+
+  // Scenarios
+
+  function automatic void default_config(inout config_t cfg);
+    for (int g = 0; g < 4; g++) begin
+      cfg.offsets[g] = 0;
+      cfg.steps[g] = 0;
+    end
+    for (int r = 0; r < RBS; r++)
+      cfg.map[r] = 0;
+  endfunction
+
+  task automatic progress_wait(string label, longint every);
+    while (drive_queue.size() > 0 || drive_holding) begin
+      wait_core(every);
+      $display("PROGRESS: %s: %0d beats queued, %0d windows sent, %0d dropped, %0d errors", label,
+               drive_queue.size(), model.count_sent,
+               model.count_dropped[8] + model.count_dropped[9] + model.count_dropped[10]
+               + model.count_dropped[11] + model.count_dropped[12], model.errors + bench_errors);
+    end
+  endtask
+
+  // Sustained workload: 8 carriers in real time
+  task automatic test_workload();
+    int symbols = 3;
+    config_t cfg;
+    void'($value$plusargs("symbols=%d", symbols));
+    $display("PROGRESS: workload, 8 carriers in real time, 4 groups each, %0d symbols, carriers 0 to %0d served",
+             symbols, 4 * lanes - 1);
+    for (int c = 0; c < 8; c++) begin
+      amplitude[c] = -1;
+      start_phase(c, 1.0 / 16.0, 2.0 * c);
+      random_config(cfg, 4'b1111, 1);
+      put_packet(c, 1, 1, 1, cfg, cursor[c] - 1.0);
+      put_samples(c, 320);
+    end
+    for (int k = 0; k < symbols; k++) begin
+      for (int c = 0; c < 8; c++) begin
+        random_config(cfg, 4'b1111, 1);
+        for (int g = 0; g < 4; g++)
+          if (k == 1)
+            cfg.offsets[g] = 511;
+          else if (k == 2)
+            cfg.offsets[g] = -512;
+        if (k > 0)
+          put_packet(c, 1, 1, 1, cfg, cursor[c] - 1.0);
+        put_symbol(c);
+        put_packet(c, 0, 0, 0, cfg, cursor[c] - 301.0);
+      end
+    end
+    for (int c = 0; c < 8; c++)
+      put_samples(c, 320);
+    commit();
+    progress_wait("workload", 25000);
+    drain(120000);
+    model.resolve(core_cycle, 1);
+    $display("FIGURE missed_windows %0d", model.missed);
+  endtask
+
+  // Windows that wait for lanes, and lanes on one carrier and bank
+  task automatic test_backlog();
+    config_t cfg;
+    int figure;
+    $display("PROGRESS: backlog, carrier 0 with starts 16 samples apart at offsets 0 to 7 in a word");
+    default_config(cfg);
+    contiguous_map(cfg, 0, 26, 53, 80);
+    for (int g = 0; g < 4; g++)
+      cfg.steps[g] = rng.range(0, 65535);
+    amplitude[0] = 16383;
+    start_phase(0, 0.35 * lanes, 0.0);
+    put_packet(0, 0, 1, 1, cfg, cursor[0] - 1.0);
+    put_samples(0, 300);
+    for (int j = 0; j < 8; j++) begin
+      cfg.offsets[0] = j;
+      cfg.offsets[1] = j + 16;
+      cfg.offsets[2] = -512;
+      cfg.offsets[3] = -512;
+      put_packet(0, 1, 0, 0, cfg, cursor[0] - 0.5);
+      put_symbol(0);
+    end
+    put_samples(0, 300);
+    commit();
+    progress_wait("collision", 10000);
+    drain(40000);
+
+    $display("PROGRESS: backlog, carriers 2 and 3 released together, three groups each");
+    default_config(cfg);
+    contiguous_map(cfg, 0, 36, 71, 106);
+    for (int c = 2; c < 4; c++) begin
+      amplitude[c] = (c == 2) ? 700 : 40;
+      for (int g = 0; g < 4; g++)
+        cfg.steps[g] = rng.range(0, 65535);
+      start_phase(c, 0.25 * lanes, c - 2);
+      put_packet(c, 1, 1, 1, cfg, cursor[c] - 1.0);
+      put_samples(c, 300);
+      put_symbol(c);
+      put_symbol(c);
+      put_samples(c, 100);
+    end
+    commit();
+    progress_wait("backlog", 10000);
+    drain(60000);
+    figure = window_cycles_figure(model.final_times);
+    $display("FIGURE window_cycles %0d", figure);
+    if (figure < 0)
+      fail("no burst of windows waiting for lanes was seen");
+  endtask
+
+  // Core reset alone and both resets, in mid-traffic, swept over the clock phases
+  task automatic test_reset_core();
+    config_t cfg;
+    int levels[11] = '{-1, 16383, 5000, 1000, 100, 7, 0, 1, 3000, 200, 20};
+    int sweep = 8;
+    int both = 3;
+    int reset_at = (lanes == 1) ? 2450 : 1800;
+    void'($value$plusargs("sweep=%d", sweep));
+    for (int it = 0; it < sweep + both; it++) begin
+      int c = it % (4 * lanes);
+      bit together = (it >= sweep);
+      longint target;
+      real delay_ns = (it % sweep) * 0.9;
+      amplitude[c] = levels[it % 11];
+      default_config(cfg);
+      contiguous_map(cfg, 0, 61, 106, 106);
+      cfg.offsets[1] = (it % 3 == 0) ? -400 : -100;
+      cfg.steps[0] = rng.range(0, 65535);
+      cfg.steps[1] = rng.range(0, 65535);
+      start_phase(c, 1.0, 0.0);
+      put_packet(c, 1, 1, 1, cfg, cursor[c] - 0.5);
+      put_samples(c, 100);
+      put_symbol(c);
+      put_symbol_beats(c, next_symbol[c], reset_at + 100);
+      next_symbol[c] = (next_symbol[c] + 1) % 14;
+      commit();
+      target = accepted_beats + 7 + 100 + 1096 + reset_at;
+      while (accepted_beats < target)
+        @(posedge rx_clk);
+      @(posedge rx_clk iff (s_axis_tvalid && s_axis_tready === 1'b1));
+      #(delay_ns);
+      $display("PROGRESS: %s reset %0d, %0.1f ns after a transfer, carrier %0d, amplitude %0d",
+               together ? "both" : "core", it, delay_ns, c, amplitude[c]);
+      pulse_reset(1, together, minimum_reset_ns);
+      check_ready_after_reset(together ? "both" : "core");
+      wait_driver();
+      wait_core(200);
+    end
+
+    $display("PROGRESS: core reset in the middle of a configuration packet");
+    begin
+      ingress_beat_t beats[$];
+      default_config(cfg);
+      contiguous_map(cfg, 0, 20, 40, 60);
+      packet_beats(0, 77, 0, 1, 0, cfg, beats);
+      start_phase(0, 1.0, 0.0);
+      for (int i = 0; i < 3; i++)
+        stage.push_back(beats[i]);
+      put_samples(0, 200);
+      commit();
+      wait_driver();
+      wait_core(100);
+      pulse_reset(1, 0, minimum_reset_ns);
+      check_ready_after_reset("core");
+      start_phase(0, 1.0, 0.0);
+      for (int i = 3; i < beats.size(); i++) begin
+        beats[i].due = longint'(cursor[0]);
+        stage.push_back(beats[i]);
+      end
+      amplitude[0] = 2000;
+      default_config(cfg);
+      put_packet(0, 0, 0, 0, cfg, cursor[0]);
+      put_samples(0, 150);
+      put_symbol(0);
+      put_symbol(0);
+      put_samples(0, 40);
+      commit();
+      progress_wait("packet cut by reset", 5000);
+      drain(20000);
+    end
+  endtask
+
+  // Receiver reset alone in mid-traffic, swept over the clock phases
+  task automatic test_reset_rx();
+    config_t cfg;
+    int sweep = 8;
+    void'($value$plusargs("sweep=%d", sweep));
+    for (int it = 0; it < sweep; it++) begin
+      int c = it % (4 * lanes);
+      longint target;
+      real delay_ns = it * 0.9;
+      amplitude[c] = -1;
+      default_config(cfg);
+      contiguous_map(cfg, 0, 53, 106, 106);
+      cfg.offsets[1] = -100;
+      cfg.steps[0] = rng.range(0, 65535);
+      cfg.steps[1] = rng.range(0, 65535);
+      start_phase(c, 1.0, 0.0);
+      put_packet(c, 1, 1, 1, cfg, cursor[c] - 0.5);
+      put_samples(c, 100);
+      put_symbol(c);
+      put_symbol_beats(c, next_symbol[c], 1650);
+      next_symbol[c] = (next_symbol[c] + 1) % 14;
+      commit();
+      target = accepted_beats + 7 + 100 + 1096 + 600;
+      while (accepted_beats < target)
+        @(posedge rx_clk);
+      @(posedge rx_clk iff (s_axis_tvalid && s_axis_tready === 1'b1));
+      #(delay_ns);
+      $display("PROGRESS: receiver reset %0d, %0.1f ns after a transfer, carrier %0d", it, delay_ns, c);
+      pulse_reset(0, 1, minimum_reset_ns);
+      check_ready_after_reset("receiver");
+      wait_driver();
+      wait_core(6000);
+    end
+
+    $display("PROGRESS: receiver reset in the middle of a configuration packet");
+    begin
+      ingress_beat_t beats[$];
+      config_t cut;
+      default_config(cut);
+      contiguous_map(cut, 0, 10, 20, 30);
+      packet_beats(1, 99, 1, 1, 0, cut, beats);
+      start_phase(1, 1.0, 0.0);
+      for (int i = 0; i < 3; i++)
+        stage.push_back(beats[i]);
+      put_samples(1, 100);
+      commit();
+      wait_driver();
+      wait_core(200);
+      pulse_reset(0, 1, minimum_reset_ns);
+      check_ready_after_reset("receiver");
+      start_phase(1, 1.0, 0.0);
+      for (int i = 3; i < beats.size(); i++) begin
+        beats[i].due = longint'(cursor[1]);
+        stage.push_back(beats[i]);
+      end
+      default_config(cfg);
+      put_packet(1, 0, 0, 1, cfg, cursor[1]);
+      put_samples(1, 100);
+      put_symbol(1);
+      put_symbol(1);
+      put_samples(1, 40);
+      commit();
+      progress_wait("packet cut by receiver reset", 5000);
+      drain(20000);
+    end
+  endtask
+
+  // Egress backpressure
+  task automatic hold_ready_low(longint cycles);
+    ready_low = 1;
+    wait_core(cycles);
+    ready_low = 0;
+  endtask
+
+  task automatic test_backpressure();
+    config_t cfg;
+    int served = 4 * lanes;
+    $display("PROGRESS: backpressure, 200 cycles right after a late issue");
+    ready_percent = 100;
+    default_config(cfg);
+    for (int r = 0; r < RBS; r++)
+      cfg.map[r] = (r < 2) ? 0 : (r < 4) ? 1 : (r < 104) ? 2 : 3;
+    if (lanes == 1)
+      for (int r = 0; r < RBS; r++)
+        cfg.map[r] = (r < 2) ? 0 : (r < 4) ? 1 : (r < 6) ? 2 : 3;
+    cfg.offsets[1] = 8;
+    cfg.offsets[2] = 16;
+    cfg.offsets[3] = 24;
+    amplitude[1] = -1;
+    amplitude[0] = -1;
+    start_phase(1, 0.5, 0.0);
+    put_packet(1, 1, 1, 0, cfg, cursor[1] - 0.5);
+    put_samples(1, 100);
+    put_symbol(1);
+    put_samples(1, 80);
+    default_config(cfg);
+    start_phase(0, 0.5, 71.0);
+    put_packet(0, 0, 0, 0, cfg, cursor[0] - 0.5);
+    put_samples(0, 100);
+    put_symbol(0);
+    spacing[0] = 1.0;
+    cursor[0] += 20.0;
+    put_symbol_beats(0, next_symbol[0], 1016);
+    next_symbol[0] = (next_symbol[0] + 1) % 14;
+    commit();
+    wait_driver();
+    begin
+      longint predicted = -1;
+      longint give_up = core_cycle + 30000;
+      int before_group = (lanes == 1) ? 3 : 2;
+      schedule_variant nominal = model.variants[1];
+      while (predicted < 0 && core_cycle < give_up) begin
+        wait_core(1);
+        for (int l = 0; l < lanes; l++)
+          if (nominal.current[l] >= 0 && nominal.waiting[l] < 0) begin
+            window_record w = model.book.list[nominal.current[l]];
+            if (w.carrier == 1 && w.group == before_group)
+              predicted = core_cycle + nominal.current_start[l] + POINTS - nominal.lane_lead - nominal.tau[l];
+          end
+      end
+      if (predicted < 0)
+        fail("bench: the late issue could not be arranged");
+      $display("PROGRESS: late window predicted to issue at core cycle %0d", predicted);
+      while (core_cycle < predicted + 2)
+        wait_core(1);
+      fork
+        hold_ready_low(200);
+      join_none
+      wait_core(5);
+      start_phase(0, 1.0, -8.0);
+      put_samples(0, 400);
+      commit();
+      wait_driver();
+      drain(30000);
+    end
+
+    $display("PROGRESS: backpressure for a whole symbol, carriers 2 and 3");
+    ready_percent = 85;
+    default_config(cfg);
+    contiguous_map(cfg, 0, 50, 106, 106);
+    for (int c = 2; c < 4; c++) begin
+      amplitude[c] = (c == 2) ? -1 : 9000;
+      start_phase(c, 0.25 * lanes, c - 2);
+      put_packet(c, 0, 1, 0, cfg, cursor[c] - 1.0);
+      put_samples(c, 100);
+      put_symbol(c);
+      put_symbol(c);
+      put_symbol(c);
+      put_samples(c, 20);
+    end
+    commit();
+    while (accepted_beats < 2 * (100 + 1112 + 1096) + 500)
+      wait_core(16);
+
+    // Hold long enough for the writer to pass a stalled lane's next word
+    $display("PROGRESS: bin_ready low for %0d cycles, more than a symbol at this rate", 22000 / lanes);
+    hold_ready_low(22000 / lanes);
+    progress_wait("whole symbol", 5000);
+    drain(40000);
+
+    $display("PROGRESS: offsets +511, a packet every symbol, 8,000 to 16,000 cycles of backpressure");
+    for (int c = 2; c < 2 + lanes; c++) begin
+      amplitude[c] = (c == 2) ? -1 : 3000;
+      start_phase(c, 0.25, 2.0 * (c - 2));
+      random_config(cfg, 4'b1111, 0);
+      for (int g = 0; g < 4; g++)
+        cfg.offsets[g] = 511;
+      put_packet(c, 1, 1, 1, cfg, cursor[c] - 1.0);
+      put_samples(c, 100);
+      for (int k = 0; k < 5; k++) begin
+        random_config(cfg, 4'b1111, 0);
+        for (int g = 0; g < 4; g++)
+          cfg.offsets[g] = 511;
+        put_symbol(c);
+        put_packet(c, 0, 1, 1, cfg, cursor[c] - 1.0);
+      end
+      put_samples(c, 300);
+    end
+    commit();
+    begin
+      longint base = accepted_beats;
+      int lengths[2] = '{8000, 16000};
+      for (int k = 0; k < 2; k++) begin
+        while (accepted_beats < base + lanes * (100 + 1096 * (2 * k + 1) + 400))
+          wait_core(64);
+        $display("PROGRESS: bin_ready low for %0d cycles", lengths[k]);
+        hold_ready_low(lengths[k]);
+      end
+    end
+    progress_wait("review case", 10000);
+    drain(60000);
+
+    $display("PROGRESS: backpressure for 40,000 cycles while the windows of eight carriers are dropped");
+    ready_percent = 100;
+    default_config(cfg);
+    contiguous_map(cfg, 0, 26, 53, 80);
+    for (int c = 0; c < 8; c++) begin
+      amplitude[c] = -1;
+      start_phase(c, 0.125, 1.0 * c);
+      put_packet(c, 0, 1, 0, cfg, cursor[c] - 0.5);
+      put_samples(c, 100);
+      put_symbol(c);
+      put_symbol(c);
+      put_symbol(c);
+      put_samples(c, 40);
+    end
+    commit();
+    while (accepted_beats < 8 * (100 + 1112 + 40))
+      wait_core(64);
+    hold_ready_low(40000);
+    progress_wait("report queue", 10000);
+    drain(60000);
+  endtask
+
+  // Every group steps from +511 to -512, refused offsets, empty groups
+  task automatic test_offsets();
+    config_t cfg[8];
+    int last = 2 + lanes;
+    $display("PROGRESS: offsets, %0d carriers at four times real time, four groups each", lanes);
+    for (int c = 2; c < last; c++) begin
+      amplitude[c] = (c == 2) ? -1 : 16384;
+      start_phase(c, 0.25, 2.0 * (c - 2));
+      random_config(cfg[c], 4'b1111, 0);
+      for (int g = 0; g < 4; g++)
+        cfg[c].offsets[g] = 511;
+      put_packet(c, 1, 1, 1, cfg[c], cursor[c] - 1.0);
+      put_samples(c, 320);
+    end
+    for (int k = 0; k < 4; k++)
+      for (int c = 2; c < last; c++) begin
+        if (k == 1) begin
+          random_config(cfg[c], 4'b1111, 0);
+          for (int g = 0; g < 4; g++)
+            cfg[c].offsets[g] = -512;
+          put_packet(c, 1, 1, 1, cfg[c], cursor[c] - 1.0);
+        end
+        if (k >= 2) begin
+          config_t bad = cfg[c];
+          for (int g = 0; g < 4; g++)
+            cfg[c].offsets[g] = 0;
+          for (int r = 0; r < RBS; r++)
+            cfg[c].map[r] = (k == 2) ? ((r % 3 == 0) ? 2 : 0) : 3;
+          put_packet(c, 1, 1, 0, cfg[c], cursor[c] - 1.0);
+          bad.offsets[2] = 512;
+          put_packet(c, 1, 0, 0, bad, cursor[c] - 300.0);
+          bad.offsets[2] = -513;
+          bad.offsets[0] = 100;
+          put_packet(c, 1, 0, 0, bad, cursor[c] - 200.0);
+        end
+        put_symbol(c);
+      end
+    for (int c = 2; c < last; c++)
+      put_samples(c, 300);
+    commit();
+    progress_wait("offsets", 10000);
+    drain(60000);
+  endtask
+
+  // Memory test through the test pins, started in mid-window
+  task automatic test_bist();
+    config_t cfg;
+    longint start;
+    $display("PROGRESS: memory test started while windows are in the lanes");
+    default_config(cfg);
+    contiguous_map(cfg, 0, 30, 60, 90);
+    for (int g = 0; g < 4; g++)
+      cfg.steps[g] = rng.range(0, 65535);
+    amplitude[0] = 6000;
+    start_phase(0, 1.0, 0.0);
+    put_packet(0, 0, 1, 1, cfg, cursor[0] - 0.5);
+    put_samples(0, 100);
+    put_symbol(0);
+    put_samples(0, 40);
+    commit();
+    wait_driver();
+    wait_core(1200);
+    #(0.123);
+    test_bist_start = 1;
+    bist_start_cycle = core_cycle;
+    bist_running = 1;
+    bist_done_seen = 0;
+    model.bist_start(core_cycle);
+    $display("PROGRESS: test_bist_start raised at core cycle %0d", core_cycle);
+    wait_core(100);
+    test_bist_start = 0;
+    start = core_cycle;
+    while (!bist_done_seen && core_cycle - start < 600000)
+      wait_core(256);
+    if (!bist_done_seen)
+      fail("test_bist_done did not rise");
+    bist_running = 0;
+    if (test_bist_fail !== 1'b0)
+      fail($sformatf("memory test reports a failure, memory %0d", test_bist_fail_id));
+    wait_core(50);
+
+    $display("PROGRESS: traffic after the memory test, a window before the stream start");
+    default_config(cfg);
+    contiguous_map(cfg, 0, 40, 106, 106);
+    cfg.offsets[1] = -400;
+    cfg.steps[1] = 999;
+    start_phase(0, 0.6 * lanes, 0.0);
+    put_packet(0, 1, 1, 1, cfg, cursor[0] - 0.5);
+    put_symbol(0);
+    put_symbol(0);
+    put_samples(0, 40);
+    commit();
+    progress_wait("after memory test", 5000);
+    drain(30000);
+  endtask
+
+  // Configuration corner cases
+  task automatic test_config();
+    config_t a;
+    config_t b;
+    config_t other;
+    ingress_beat_t beats[$];
+    int c = 2;
+    $display("PROGRESS: configuration corner cases on carrier 2");
+    amplitude[c] = 5000;
+    amplitude[1] = 3;
+    amplitude[6] = 100;
+    start_phase(c, 0.3 * lanes, 0.0);
+    random_config(a, 4'b1111, 0);
+    a.offsets[0] = 0;
+    a.offsets[1] = -50;
+    a.offsets[2] = 30;
+    a.offsets[3] = 7;
+    put_packet(c, 1, 1, 1, a, cursor[c]);
+    put_samples(c, 100);
+    put_symbol(c);
+
+    // Offsets out of range
+    b = a;
+    b.offsets[2] = 512;
+    put_packet(c, 1, 0, 0, b, cursor[c] - 900.0);
+    b.offsets[2] = 0;
+    b.offsets[1] = -513;
+    put_packet(c, 1, 0, 0, b, cursor[c] - 800.0);
+    put_symbol(c);
+
+    // Bad lengths and reserved bits
+    packet_beats(c, sequence_number++, 0, 1, 0, a, beats);
+    beats[2].last = 1;
+    beats = beats[0:2];
+    put_beats(beats, cursor[c] - 900.0);
+    packet_beats(c, sequence_number++, 0, 0, 0, a, beats);
+    beats[0].last = 0;
+    beats.push_back(beats[0]);
+    beats[1].user[3] = 0;
+    beats[1].last = 1;
+    put_beats(beats, cursor[c] - 800.0);
+    packet_beats(c, sequence_number++, 1, 0, 0, a, beats);
+    beats[0].data[40] = 1;
+    put_beats(beats, cursor[c] - 700.0);
+    packet_beats(c, sequence_number++, 0, 1, 0, a, beats);
+    beats[4].data[20] = 1;
+    put_beats(beats, cursor[c] - 600.0);
+    packet_beats(c, sequence_number++, 1, 1, 1, a, beats);
+    beats[6].last = 0;
+    put_beats(beats, cursor[c] - 500.0);
+    packet_beats(c, sequence_number++, 0, 0, 0, a, beats);
+    put_beats(beats, cursor[c] - 499.0);
+    put_symbol(c);
+
+    // Stray beats, a packet cut by a new first beat
+    packet_beats(c, sequence_number++, 1, 1, 0, a, beats);
+    beats.delete(0);
+    put_beats(beats, cursor[c] - 900.0);
+    packet_beats(c, sequence_number++, 1, 0, 0, a, beats);
+    beats = beats[0:0];
+    beats[0].last = 0;
+    put_beats(beats, cursor[c] - 800.0);
+    b = a;
+    b.offsets[3] = -20;
+    packet_beats(c, sequence_number++, 1, 0, 0, b, beats);
+    put_beats(beats, cursor[c] - 799.0);
+    a = b;
+    put_symbol(c);
+
+    // Two packets before one start of symbol, the later one's steps win
+    random_config(b, 4'b1011, 1);
+    put_packet(c, 1, 1, 1, b, cursor[c] - 600.0);
+    for (int g = 0; g < 4; g++)
+      b.steps[g] = rng.range(0, 65535);
+    put_packet(c, 0, 0, 1, b, cursor[c] - 300.0);
+    put_symbol(c);
+
+    // A packet whose beats straddle the start of symbol applies one symbol later
+    random_config(a, 4'b0111, 1);
+    packet_beats(c, sequence_number++, 1, 1, 0, a, beats);
+    for (int i = 0; i < beats.size(); i++) begin
+      beats[i].due = longint'(cursor[c] + (i < 2 ? -3.5 + i : 2.5 + 5 * i));
+      stage.push_back(beats[i]);
+    end
+    put_symbol(c);
+    put_symbol(c);
+
+    // Another carrier, a carrier that may not be served, a header-only and an offsets-only packet
+    default_config(other);
+    for (int r = 0; r < RBS; r++)
+      other.map[r] = 3;
+    other.offsets[3] = -60;
+    other.steps[3] = 4321;
+    for (int k = 0; k < 2; k++) begin
+      int o = (k == 0) ? 1 : 6;
+      start_phase(o, 0.1, 3.5 + k);
+      put_packet(o, 1, 1, 1, other, cursor[o] - 1.0);
+      put_samples(o, 200);
+      put_symbol(o);
+      put_samples(o, 40);
+    end
+    put_packet(c, 0, 0, 0, a, cursor[c] - 700.0);
+    a.offsets[0] = 300;
+    put_packet(c, 1, 0, 0, a, cursor[c] - 600.0);
+    put_symbol(c);
+    put_samples(c, 200);
+    commit();
+    progress_wait("configuration", 5000);
+    drain(30000);
+  endtask
+
+  // Stream restarts
+  task automatic test_restart();
+    config_t cfg;
+    $display("PROGRESS: restarts, first symbol after reset reaching back before the stream start");
+    default_config(cfg);
+    contiguous_map(cfg, 0, 53, 106, 106);
+    cfg.offsets[1] = -300;
+    cfg.steps[1] = 12345;
+    amplitude[3] = 12;
+    start_phase(3, 0.6 * lanes, 0.0);
+    put_packet(3, 1, 1, 1, cfg, cursor[3] - 0.5);
+    put_symbol(3);
+    put_symbol(3);
+    put_samples(3, 40);
+
+    $display("PROGRESS: restarts, start of symbol spacing of 1,800 samples");
+    amplitude[1] = -1;
+    start_phase(1, 0.6 * lanes, 4000.0);
+    put_packet(1, 1, 1, 1, cfg, cursor[1] - 0.5);
+    put_samples(1, 200);
+    put_symbol(1);
+    put_symbol_beats(1, next_symbol[1], 900);
+    next_symbol[1] = (next_symbol[1] + 1) % 14;
+    put_symbol(1);
+    put_symbol(1);
+    put_samples(1, 40);
+    commit();
+    progress_wait("spacing", 5000);
+    drain(20000);
+
+    $display("PROGRESS: restarts, carrier 2 pauses for 70,000 cycles while carrier 0 runs");
+    cfg.offsets[1] = -200;
+    amplitude[2] = 20000;
+    amplitude[0] = 300;
+    start_phase(2, 0.5, 0.0);
+    put_packet(2, 1, 1, 1, cfg, cursor[2] - 0.5);
+    put_samples(2, 200);
+    put_symbol(2);
+    put_symbol_beats(2, next_symbol[2], 400);
+    next_symbol[2] = (next_symbol[2] + 1) % 14;
+    start_phase(0, 0.06, 1.0);
+    put_packet(0, 1, 1, 1, cfg, cursor[0] - 0.5);
+    put_samples(0, 200);
+    put_symbol(0);
+    put_symbol(0);
+    put_samples(0, 40);
+    cursor[2] += 70000.0 / 2.87;
+    spacing[2] = 1.0 / (0.6 * lanes);
+    put_symbol(2);
+    put_symbol(2);
+    put_samples(2, 40);
+    commit();
+    progress_wait("pause", 20000);
+    drain(30000);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "backlog": test_backlog();
+      "reset_core": test_reset_core();
+      "reset_rx": test_reset_rx();
+      "backpressure": test_backpressure();
+      "offsets": test_offsets();
+      "bist": test_bist();
+      "config": test_config();
+      "restart": test_restart();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  initial begin
+    int failures;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    rng = new(seed);
+    ready_rng = new(seed + 1000);
+    void'($value$plusargs("lanes=%d", lanes));
+    model = new(lanes);
+    void'($value$plusargs("port_close_edges=%d", port_close_edges));
+    for (int c = 0; c < 8; c++) begin
+      amplitude[c] = -1;
+      next_symbol[c] = 0;
+      spacing[c] = 1.0;
+      cursor[c] = 0.0;
+    end
+    numeric::build_tables();
+    failures = numeric::self_test(rng, 32767, 24) + numeric::self_test(rng, 900, 8);
+    if (failures != 0)
+      fail("the transform model disagrees with the DFT");
+    $display("PROGRESS: test %s, seed %0d, core_clk %0d ps, rx_clk %0d ps, %0d lanes", test_name, seed,
+             core_period_ps, rx_period_ps, lanes);
+    initial_reset();
+    run_test(test_name);
+    finish_run();
+  end
+
+endmodule
