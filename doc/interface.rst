@@ -303,4 +303,5 @@ In scan shift ``test_mode`` and ``test_scan_en`` are 1, both clocks run at
 ``test_scan_in[i]`` to ``test_scan_out[i]``. Chain 0 holds the ``rx_clk``
 flip-flops and chains 1 to 31 the ``core_clk`` flip-flops. The first stages
 of synchronizers are not in a chain. In functional operation ``test_mode``
-and ``test_scan_en`` must be 0 and ``test_scan_out`` is 0.
+and ``test_scan_en`` must be 0, and ``test_scan_out`` shows the last
+flip-flop of each chain and must be ignored.
