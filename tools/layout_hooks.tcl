@@ -1,0 +1,5 @@
+# Stage hooks of the layout tool
+
+proc hook_place {} {
+  set_effort normal
+}
