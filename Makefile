@@ -1,0 +1,135 @@
+# Micrometer-ULRX implementation flow
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN       := ulrx
+LANES        ?= 1
+NUM_THREADS  ?= 8
+BUILD        ?= build/$(DESIGN)
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+RTL_FILES    ?= $(sort $(wildcard $(CURDIR)/rtl/*.v $(CURDIR)/rtl/*.sv))
+SDC          ?= $(firstword $(wildcard $(CURDIR)/constraints/ulrx_func.sdc) $(CURDIR)/$(BUILD)/ulrx_scratch.sdc)
+OPENROAD     ?= openroad
+KLAYOUT      ?= klayout
+PYTHON_EXE   ?= /opt/eda/bin/python
+SYNTH_EFFORT ?= high
+SYNTH_GOAL   ?= balanced
+
+include tools/tools.mk
+
+STAMPS := $(BUILD)/stamps
+LOGS   := $(BUILD)/logs
+
+export DESIGN LANES NUM_THREADS PLATFORM_DIR SYNTH_EFFORT SYNTH_GOAL
+export BUILD_DIR := $(abspath $(BUILD))
+export SDC_FILE := $(abspath $(SDC))
+export RTL_FILES
+
+# Stamp a stage by the content of its inputs
+# A stamp file changes only when the hash of its inputs does, so make
+# restarts from the first stage whose scripts, settings or upstream
+# database changed, whatever the file dates say.
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS)
+	@{ sha256sum $(1); echo "$(LANES) $(PLATFORM_DIR) $(SYNTH_EFFORT) $(SYNTH_GOAL)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+FLOW_SETTINGS := flow/settings.tcl tools/tools.mk $(SDC)
+
+.PHONY: synth floorplan place cts route eco final gds picture flow-ci check early clean-build FORCE
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+picture: $(BUILD)/$(DESIGN).png
+
+# Run the flow through placement, check it against the floorplan and run the
+# early sign-off on the placed layout
+flow-ci: place check early
+
+# Synthesis
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk)
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
+	$(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_synth.log
+
+# Floorplan, power grid and scan flops
+$(STAMPS)/floorplan.sha: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl)
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+# Placement and scan chains
+$(STAMPS)/place.sha: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) flow/place.tcl flow/scan.tcl)
+
+$(BUILD)/3_place.odb: $(STAMPS)/place.sha
+	$(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+# Clock tree
+$(STAMPS)/cts.sha: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) flow/cts.tcl)
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
+	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+# Routing
+$(STAMPS)/route.sha: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) flow/route.tcl)
+
+$(BUILD)/5_route.odb: $(STAMPS)/route.sha
+	$(LAYOUT) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+# ECO on the routed database
+$(STAMPS)/eco.sha: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) flow/eco.tcl)
+
+$(BUILD)/5_eco.odb: $(STAMPS)/eco.sha
+	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
+
+# Fill and final views
+$(STAMPS)/final.sha: $(BUILD)/5_eco.odb FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) flow/finish.tcl)
+
+$(BUILD)/6_final.odb: $(STAMPS)/final.sha
+	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+# GDS with the macros' views
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py 2>&1 | tee $(LOGS)/6_gds.log
+
+# Picture of the latest layout
+PICTURE_DEF ?= $(lastword $(wildcard $(BUILD)/2_floorplan.def $(BUILD)/3_place.def $(BUILD)/4_cts.def $(BUILD)/5_route.def $(BUILD)/6_final.def))
+$(BUILD)/$(DESIGN).png: $(PICTURE_DEF) flow/picture.tcl
+	PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -threads $(NUM_THREADS) -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+# Hold the placed design to the floorplan and scan targets
+check: $(BUILD)/3_place.odb
+	CHECK_DB=$(abspath $<) $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Early sign-off on the placed layout: constraints and taps
+early: $(BUILD)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def 2>&1 | tee $(LOGS)/early.log
+
+clean-build:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# Count cells by unit from a run that keeps the units apart
+synth-units: $(STAMPS)/synth.sha
+	mkdir -p $(BUILD)/units
+	BUILD_DIR=$(abspath $(BUILD))/units SYNTH_BY_UNIT=1 $(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_synth_units.log
+	cat $(BUILD)/units/1_synth_units.txt
+.PHONY: synth-units

@@ -1,0 +1,59 @@
+# ECO on the routed database
+source [file join [file dirname [info script]] settings.tcl]
+
+load_design $build/5_route.odb 1
+run_hook eco
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+extract_for_timing 5_eco_before
+report_stage 5_eco_before
+
+# Mend what the extracted wires show
+# Only ends that miss are repaired, without the hold margin of the tree stage,
+# so a clean route passes through unchanged. Only new and resized cells move.
+# Nets whose pins changed lose their wires and are routed again from the
+# incremental global route.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+if {[worst_slack -max -corner slow] < 0} {
+  repair_timing -setup -skip_pin_swap -skip_cell_moves
+}
+if {[worst_slack -min -corner fast] < 0} {
+  repair_timing -hold
+}
+detailed_placement
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "eco: [dict size $touched] nets routed again"
+
+detailed_route -output_drc $build/5_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "eco: $violations router violations"
+
+extract_for_timing 5_eco
+report_stage 5_eco
+write_db $build/5_eco.odb
+if {$violations > 0} {
+  error "eco: $violations router violations remain, see 5_eco_drc.rpt"
+}

@@ -1,0 +1,10 @@
+# Layout picture
+source [file join [file dirname [info script]] settings.tcl]
+
+foreach lef $lef_files {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Hide the supply nets, which would cover the cells
+save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)

@@ -1,0 +1,161 @@
+# Flow settings
+
+set design     ulrx
+set platform   $::env(PLATFORM_DIR)
+set build      $::env(BUILD_DIR)
+set sdc_file   $::env(SDC_FILE)
+set threads    $::env(NUM_THREADS)
+set flow_dir   [file dirname [info script]]
+
+# Libraries
+set lib_dir    $platform/lib/NLDM
+set vt_tags    {L R SL}
+set macro_names {fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
+
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach tag $vt_tags {
+  lappend lef_files $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach macro $macro_names {
+  lappend lef_files $platform/lef/$macro.lef
+}
+
+proc corner_libs {corner} {
+  global lib_dir macro_names
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+                  $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                  $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+                  $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+                  $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  }
+  # The macros have one typical view, read for both corners
+  foreach macro $macro_names {
+    lappend files $lib_dir/$macro.lib
+  }
+  return $files
+}
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICGx*DC*}
+
+# Floorplan
+set core_utilization  0.63
+set die_aspect        2.0
+set core_margin       1.08
+set keepout_size      80.0
+set bank_channel      20.0
+set macro_halo        1.0
+set row_halo          2.0
+set tap_cell          TAPCELL_ASAP7_75t_L
+set tap_distance      25
+set pin_layers        {M4 M6 M5}
+set sliver_gap        14.0
+set band_least        67.0
+
+# Power grid
+set bump_pitch        50.0
+set bump_first        {25.0 25.0}
+set bump_pad          20.0
+set bump_rows         4
+set m9_width          1.6
+set m8_width          1.6
+set m8_pitch          25.0
+set m7_width          0.544
+set m7_pitch          10.0
+set m6_width          0.288
+set m6_pitch          5.4
+set m5_width          {0.504 0.120}
+set m5_pitch          10.8
+set m6_m7_cut_pitch   0.078
+set m8_m9_cut_pitch   0.114
+
+# Scan
+set scan_chains       32
+set scan_enable_fanout 24
+
+# Placement
+set place_density     0.70
+set place_pad         1
+
+# Clock tree
+set cts_root_buffer   BUFx12f_ASAP7_75t_L
+set cts_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_wire_layer    M5
+set cts_max_skew      30
+set hold_margin       5
+set sram_clock_levels 2
+
+# Routing
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set route_adjustment  0.25
+
+# Load a saved stage
+# Behind the clock tree the constraints count port budgets from the mean
+# clock arrival, so they are read with clock_tree_built set.
+proc load_design {db_file {tree_built 0}} {
+  global lef_files sdc_file threads platform dont_use_cells
+  set_thread_count $threads
+  foreach lef $lef_files {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach file [corner_libs SS] {
+    read_liberty -corner slow $file
+  }
+  foreach file [corner_libs FF] {
+    read_liberty -corner fast $file
+  }
+  read_db $db_file
+  set ::clock_tree_built $tree_built
+  read_sdc $sdc_file
+  source $platform/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+# Report timing and cells at a stage
+proc report_stage {stage} {
+  global build
+  set wns [worst_slack -max -corner slow]
+  set tns [total_negative_slack -max -corner slow]
+  set hold [worst_slack -min -corner fast]
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps at FF" $stage $wns $tns $hold]
+  report_checks -corner slow -path_delay max -group_path_count 50 -sort_by_slack -format end > $build/${stage}_ends.rpt
+  report_checks -corner slow -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $build/${stage}_setup.rpt
+  report_checks -corner fast -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $build/${stage}_hold.rpt
+
+  # Count cells by threshold voltage
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "%s: %d cells, %.1f%% SLVT" $stage $cells [expr {100.0 * $slvt / max($cells, 1)}]]
+  report_design_area
+}
+
+# Extract the routed wires and time with them
+proc extract_for_timing {name} {
+  global build platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$name.spef
+  read_spef $build/$name.spef
+}
+
+# Run the tool hooks of a stage, where the make include names a file of them
+proc run_hook {stage} {
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)
+    if {[llength [info procs hook_$stage]] > 0} {
+      hook_$stage
+    }
+  }
+}
