@@ -76,7 +76,8 @@
       "+test=offsets",
       "+test=bist",
       "+test=config",
-      "+test=restart"
+      "+test=restart",
+      "+test=queues"
     ],
     "timescale": "1ns/1ps"
   },

@@ -156,6 +156,7 @@ module ulrx_tb;
   logic [127:0] held_data;
   logic [34:0] held_tag;
   longint egress_beats = 0;
+  longint carrier_bin_beats[8] = '{default: 0};
   bit bist_running = 0;
   bit bist_done_seen = 0;
   logic bist_done_previous = 0;
@@ -193,6 +194,8 @@ module ulrx_tb;
     if (bin_valid === 1'b1 && ready_now) begin
       model.egress(bin_data, bin_tag, core_cycle);
       egress_beats++;
+      if (!bin_tag[34])
+        carrier_bin_beats[bin_tag[26:24]]++;
     end
     held_valid = (bin_valid === 1'b1) && !ready_now && core_rst_n;
     held_data = bin_data;
@@ -1193,6 +1196,84 @@ module ulrx_tb;
     drain(30000);
   endtask
 
+  // Queue positions and window slots
+  task automatic test_queues();
+    config_t cfg;
+    ingress_beat_t beats[$];
+    int id = 8;
+    $display("PROGRESS: queues, packets cut by a one-beat packet, two acknowledges in one cycle at every queue position");
+    default_config(cfg);
+    start_phase(2, 0.5, 0.0);
+
+    // Sequence numbers keep bit 3 set, so every queue entry must carry all eight bits
+    for (int k = 0; k < 9; k++) begin
+      packet_beats(2, id, 1, 0, 0, cfg, beats);
+      beats = beats[0:0];
+      beats[0].last = 0;
+      id = (id + 17) | 8;
+      if (k != 4) begin
+        ingress_beat_t single[$];
+        packet_beats(2, id, 0, 0, 0, cfg, single);
+        beats.push_back(single[0]);
+        id = (id + 17) | 8;
+      end else begin
+        beats[0].last = 1;
+        beats[0].data[8] = 0;
+      end
+      put_beats(beats, cursor[2]);
+      cursor[2] += 4.0;
+    end
+    commit();
+    wait_driver();
+    wait_core(500);
+
+    $display("PROGRESS: queues, carrier 3 alternates group 0 and group 1 symbols, group 0 still armed at the next start");
+    amplitude[3] = 3000;
+    start_phase(3, 0.6 * lanes, 0.0);
+    put_samples(3, 100);
+    for (int k = 0; k < 5; k++) begin
+      bit zero = (k == 0 || k == 3);
+      default_config(cfg);
+      for (int r = 0; r < RBS; r++)
+        cfg.map[r] = zero ? 0 : 1;
+      cfg.offsets[0] = 200;
+      cfg.steps[0] = 1000 + k;
+      cfg.steps[1] = 3000 + k;
+      put_packet(3, 1, 1, 1, cfg, cursor[3] - 1.0);
+      put_symbol(3);
+    end
+    put_samples(3, 200);
+    commit();
+    progress_wait("slot reuse", 5000);
+    drain(30000);
+
+    $display("PROGRESS: queues, carrier 1 after carrier 3, second window overtaken behind a stalled first");
+    amplitude[1] = 4000;
+    default_config(cfg);
+    contiguous_map(cfg, 0, 53, 106, 106);
+    cfg.offsets[1] = 8;
+    start_phase(1, 1.0, 0.0);
+    put_packet(1, 1, 1, 0, cfg, cursor[1] - 0.5);
+    put_samples(1, 100);
+    for (int k = 0; k < 4; k++)
+      put_symbol(1);
+    put_samples(1, 40);
+    commit();
+    begin
+      longint give_up = core_cycle + 40000;
+      while (carrier_bin_beats[1] == 0 && core_cycle < give_up)
+        wait_core(1);
+      if (carrier_bin_beats[1] == 0)
+        fail("bench: no bin of carrier 1 before the backpressure");
+    end
+    $display("PROGRESS: bin_ready low for 12,000 cycles from the first bin of carrier 1");
+    hold_ready_low(12000);
+    progress_wait("overtaken", 5000);
+    drain(40000);
+    if (model.count_dropped[9] == 0)
+      fail("bench: no window was overtaken");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -1204,6 +1285,7 @@ module ulrx_tb;
       "bist": test_bist();
       "config": test_config();
       "restart": test_restart();
+      "queues": test_queues();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
