@@ -15,6 +15,9 @@ LAYOUT = $(LAYPNR) -threads $(NUM_THREADS) -no_splash -exit
 # Router-specific settings that the portable stage scripts pick up
 export FLOW_HOOKS := $(abspath tools/layout_hooks.tcl)
 
+# Equivalence of a netlist with the RTL: NETLIST and WORK_DIR follow
+EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/equivalence.sh
+
 # Tool versions for the README
 tool-versions:
 	@$(GATESYN) --version
