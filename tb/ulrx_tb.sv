@@ -189,7 +189,8 @@ module ulrx_tb;
           fail($sformatf("beat changed while bin_ready was low: tag %h -> %h", held_tag, bin_tag));
       end
     end
-    if (bin_valid === 1'b1 && ready_now) begin
+    // Judge no beat before the first reset has acted, since netlists start from a random state
+    if (checks_on && bin_valid === 1'b1 && ready_now) begin
       model.egress(bin_data, bin_tag, core_cycle);
       egress_beats++;
       if (!bin_tag[34])
