@@ -118,6 +118,10 @@ if {[setting METRICS_STEP ""] ne ""} {
   }
   set_propagated_clock [all_clocks]
 
+  # Build the timing graph before reading pin properties, which crash on a
+  # design whose parasitics were read but never timed
+  report_tns
+
   # Walk each clock tree from its port
   set block [ord::get_db_block]
   set results [open $result_file w]
