@@ -128,7 +128,7 @@ puts "cts: $hung SRAM clock pins hung ahead of register leaves"
 # The constraints count port budgets from the mean clock arrival once the
 # tree is built, so they are read again after it.
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_func_mode
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
@@ -137,10 +137,27 @@ report_stage 4_cts_built
 # Repair setup, then hold at the fast corner
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair hold in shift
+# The scan inputs and test_bist_start reach registers with no delay in shift,
+# so their hold buffers sit on paths that the functional mode does not time.
+# Functional setup was repaired first, with the shift mode away, because with
+# both loaded the setup repair stalls on those hold misses.
+add_shift_mode
+set_wire_rc -clock -layer $cts_wire_layer
+estimate_parasitics -placement
+report_stage 4_cts_func
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
+# Check functional setup again
 estimate_parasitics -placement
+if {[worst_slack -max -corner slow] < 0} {
+  repair_timing -setup
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_stage 4_cts
 write_db $build/4_cts.odb
 write_def $build/4_cts.def

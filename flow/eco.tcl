@@ -1,7 +1,7 @@
 # ECO on the routed database
 source [file join [file dirname [info script]] settings.tcl]
 
-load_design $build/5_route.odb 1
+load_design $build/5_route.odb 1 1
 run_hook eco
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -9,8 +9,9 @@ extract_for_timing 5_eco_before
 report_stage 5_eco_before
 
 # Mend what the extracted wires show
-# Only ends that miss are repaired, without the hold margin of the tree stage,
-# so a clean route passes through unchanged. Only new and resized cells move.
+# Hold is judged in both modes. Only ends that miss are repaired, without the
+# hold margin of the tree stage, so a clean route passes through unchanged.
+# Only new and resized cells move.
 # Nets whose pins changed lose their wires and are routed again from the
 # incremental global route.
 set block [ord::get_db_block]
@@ -22,7 +23,8 @@ global_route -start_incremental
 if {[worst_slack -max -corner slow] < 0} {
   repair_timing -setup -skip_pin_swap -skip_cell_moves
 }
-if {[worst_slack -min -corner fast] < 0} {
+set hold [tcl::mathfunc::min {*}[lmap scene {fast shift_slow shift_fast} {worst_slack -min -scene $scene}]]
+if {$hold < 0} {
   repair_timing -hold
 }
 detailed_placement

@@ -1,7 +1,7 @@
 # Fill and final views
 source [file join [file dirname [info script]] settings.tcl]
 
-load_design $build/5_eco.odb 1
+load_design $build/5_eco.odb 1 1
 run_hook finish
 set_propagated_clock [all_clocks]
 
@@ -30,3 +30,4 @@ write_sdc $build/6_final.sdc
 
 extract_for_timing 6_final
 report_stage 6_final
+check_port_buffers

@@ -7,4 +7,8 @@ foreach lef $lef_files {
 read_def $::env(PICTURE_DEF)
 
 # Hide the supply nets, which would cover the cells
-save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)
+set width 2000
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)

@@ -19,6 +19,28 @@ global_placement -density $place_density -timing_driven -routability_driven
 # Repair and legalize
 estimate_parasitics -placement
 buffer_ports
+
+# Buffer the inputs held by case analysis
+# buffer_ports passes by the test controls and the scan inputs, which the
+# functional constraints hold at 0 although they switch in test. Each gets its
+# buffer beside its pin, kept by dont_touch because repairs remove buffers
+# put in by hand.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set held_inputs [list test_mode test_scan_en]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend held_inputs "test_scan_in\[$chain\]"
+}
+foreach name $held_inputs {
+  set bterm [$block findBTerm $name]
+  set box [$bterm getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  insert_buffer -buffer_cell $port_buffer -net [$bterm getNet] -location [list $x $y] -buffer_name held_input
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set_dont_touch [get_cells [$buffer getName]]
+}
+puts "place: [llength $held_inputs] held inputs buffered"
 repair_design
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
@@ -28,6 +50,7 @@ repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_port_buffers {core_clk rx_clk}
 
 estimate_parasitics -placement
 report_stage 3_place

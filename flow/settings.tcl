@@ -4,6 +4,7 @@ set design     ulrx
 set platform   $::env(PLATFORM_DIR)
 set build      $::env(BUILD_DIR)
 set sdc_file   $::env(SDC_FILE)
+set shift_sdc_file $::env(SHIFT_SDC_FILE)
 set threads    $::env(NUM_THREADS)
 set flow_dir   [file dirname [info script]]
 
@@ -73,6 +74,7 @@ set m8_m9_cut_pitch   0.114
 # Scan
 set scan_chains       32
 set scan_enable_fanout 24
+set port_buffer       BUFx3_ASAP7_75t_SL
 
 # Placement
 set place_density     0.70
@@ -94,7 +96,7 @@ set route_adjustment  0.25
 # Load a saved stage
 # Behind the clock tree the constraints count port budgets from the mean
 # clock arrival, so they are read with clock_tree_built set.
-proc load_design {db_file {tree_built 0}} {
+proc load_design {db_file {tree_built 0} {shift 0}} {
   global lef_files sdc_file threads platform dont_use_cells
   set_thread_count $threads
   foreach lef $lef_files {
@@ -109,9 +111,36 @@ proc load_design {db_file {tree_built 0}} {
   }
   read_db $db_file
   set ::clock_tree_built $tree_built
-  read_sdc $sdc_file
+  if {$shift} {
+    read_func_mode
+    add_shift_mode
+  } else {
+    read_sdc $sdc_file
+  }
   source $platform/setRC.tcl
   set_dont_use $dont_use_cells
+}
+
+# Read the functional constraints as a mode of their own
+# The first set_mode drops the constraints read so far.
+proc read_func_mode {} {
+  global sdc_file
+  set_mode func
+  read_sdc $sdc_file
+}
+
+# Time the shift mode beside the functional one
+# The shift mode gets scenes of its own, and repairs from here on see all
+# four. Behind the tree only, since the shift budgets need its arrivals.
+proc add_shift_mode {} {
+  global shift_sdc_file
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty [corner_libs SS]
+  define_scene shift_fast -mode shift -liberty [corner_libs FF]
+  read_sdc $shift_sdc_file
+  set_propagated_clock [all_clocks]
+  set_mode func
+  set ::shift_timed 1
 }
 
 # Report timing and cells at a stage
@@ -124,6 +153,14 @@ proc report_stage {stage} {
   report_checks -corner slow -path_delay max -group_path_count 50 -sort_by_slack -format end > $build/${stage}_ends.rpt
   report_checks -corner slow -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $build/${stage}_setup.rpt
   report_checks -corner fast -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $build/${stage}_hold.rpt
+
+  # Shift mode, whose hold binds at the slow corner
+  if {[info exists ::shift_timed]} {
+    puts [format "%s: setup WNS %.1f ps at SS; hold WNS %.1f ps at SS, %.1f ps at FF in shift" $stage \
+      [worst_slack -max -scene shift_slow] [worst_slack -min -scene shift_slow] [worst_slack -min -scene shift_fast]]
+    report_checks -scene shift_slow -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $build/${stage}_shift_hold.rpt
+    report_checks -scene shift_fast -path_delay min -group_path_count 10 -sort_by_slack -digits 1 >> $build/${stage}_shift_hold.rpt
+  }
 
   # Count cells by threshold voltage
   set cells 0
@@ -140,6 +177,32 @@ proc report_stage {stage} {
   }
   puts [format "%s: %d cells, %.1f%% SLVT" $stage $cells [expr {100.0 * $slvt / max($cells, 1)}]]
   report_design_area
+}
+
+# Check that a buffer stands behind every input and before every output
+# Clock inputs feed the tree's root buffer only once the tree stands, so a
+# stage before it names them in skip.
+proc check_port_buffers {{skip {}}} {
+  set bare {}
+  set ports 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $skip} {
+      continue
+    }
+    incr ports
+    foreach iterm [$net getITerms] {
+      set direction [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+      if {$direction && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare [$bterm getName]
+        break
+      }
+    }
+  }
+  if {[llength $bare] > 0} {
+    error "ports: [llength $bare] of $ports ports meet logic with no buffer: [lrange $bare 0 9]"
+  }
+  puts "ports: each of $ports ports has a buffer"
 }
 
 # Extract the routed wires and time with them
