@@ -11,6 +11,7 @@ BUILD        ?= build/$(DESIGN)
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 RTL_FILES    ?= $(sort $(wildcard $(CURDIR)/rtl/*.v $(CURDIR)/rtl/*.sv))
 SDC          ?= $(firstword $(wildcard $(CURDIR)/constraints/ulrx_func.sdc) $(CURDIR)/$(BUILD)/ulrx_scratch.sdc)
+SHIFT_SDC    ?= constraints/ulrx_shift.sdc
 OPENROAD     ?= openroad
 KLAYOUT      ?= klayout
 PYTHON_EXE   ?= /opt/eda/bin/python
@@ -25,6 +26,7 @@ LOGS   := $(BUILD)/logs
 export DESIGN LANES NUM_THREADS PLATFORM_DIR SYNTH_EFFORT SYNTH_GOAL
 export BUILD_DIR := $(abspath $(BUILD))
 export SDC_FILE := $(abspath $(SDC))
+export SHIFT_SDC_FILE := $(abspath $(SHIFT_SDC))
 export RTL_FILES
 
 # Stamp a stage by the content of its inputs
@@ -37,7 +39,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-FLOW_SETTINGS := flow/settings.tcl tools/tools.mk $(SDC)
+FLOW_SETTINGS := flow/settings.tcl tools/tools.mk $(SDC) $(SHIFT_SDC)
 
 .PHONY: synth floorplan place cts route eco final gds picture flow-ci check early clean-build FORCE
 
@@ -122,6 +124,20 @@ check: $(BUILD)/3_place.odb
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def 2>&1 | tee $(LOGS)/early.log
 
+# Equivalence of the latest layout netlist with the RTL
+EQ_NETLIST ?= $(patsubst %.odb,%.v,$(firstword $(shell ls -t $(BUILD)/6_final.odb $(BUILD)/3_place.odb 2>/dev/null)))
+EQ_DIR     ?= $(BUILD)/equivalence
+
+# Write a stage's netlist where it is missing or older than the database
+$(BUILD)/3_place.v $(BUILD)/6_final.v: FORCE
+	@if [ ! -f $@ ] || [ $(@:.v=.odb) -nt $@ ]; then \
+	  $(LAYOUT) <(echo "read_db $(abspath $(@:.v=.odb)); write_verilog -remove_cells {FILLER* TAPCELL*} $(abspath $@)"); \
+	fi
+
+equivalence: $(EQ_NETLIST)
+	$(EQUIVALENCE) $(EQ_NETLIST) $(EQ_DIR)
+.PHONY: equivalence
+
 clean-build:
 	rm -rf $(BUILD)
 
@@ -133,3 +149,82 @@ synth-units: $(STAMPS)/synth.sha
 	BUILD_DIR=$(abspath $(BUILD))/units SYNTH_BY_UNIT=1 $(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_synth_units.log
 	cat $(BUILD)/units/1_synth_units.txt
 .PHONY: synth-units
+
+# Model self-test and the generated lane cases
+model:
+	python3 model/ulrx_model.py --selftest
+	python3 tests/cases/make_lane_cases.py --check
+.PHONY: model
+
+# Lane unit test
+test-lane:
+	bash tests/run_lane_test.sh
+.PHONY: test-lane
+
+# Everything that continuous integration runs
+ci:
+	bash scripts/ci.sh
+.PHONY: ci
+
+# Small picture of the final layout for the README
+doc-picture: $(BUILD)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$(abspath $(BUILD)/6_final.def) PICTURE_FILE=$(CURDIR)/doc/ulrx_layout.png PICTURE_WIDTH=900 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(NUM_THREADS) -exit flow/picture.tcl 2>&1 | tee $(LOGS)/doc_picture.log
+.PHONY: doc-picture
+
+# Own checks on the final netlist and layout
+CHECK_DIR ?= $(BUILD)/checks
+
+check-scan:
+	CHECK_DIR=$(abspath $(CHECK_DIR)) bash scripts/scan_shift_sim.sh $(BUILD)/6_final.v
+
+check-bist:
+	CHECK_DIR=$(abspath $(CHECK_DIR)) bash scripts/bist_netlist_sim.sh $(BUILD)/6_final.v
+
+check-xprop:
+	CHECK_DIR=$(abspath $(CHECK_DIR)) bash scripts/xprop_check.sh netlist $(BUILD)/6_final.v
+
+check-metrics:
+	@mkdir -p $(LOGS)
+	METRICS_LAYOUT=$(abspath $(BUILD)/6_final.def) METRICS_DIR=$(abspath $(CHECK_DIR))/metrics \
+	  METRICS_SPEF_SS=$(abspath $(BUILD)/6_final.spef) METRICS_SPEF_FF=$(abspath $(BUILD)/6_final.spef) \
+	  METRICS_THREADS=$(NUM_THREADS) $(OPENROAD) -no_splash -threads $(NUM_THREADS) -exit scripts/layout_metrics.tcl \
+	  2>&1 | tee $(LOGS)/metrics.log
+.PHONY: check-scan check-bist check-xprop check-metrics
+
+# Hand-off views from the final routed database
+# Each corner and each mode is written in a session of its own.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef _pins.csv _bumps.csv _grid.txt .v \
+                   _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
+HANDOFF_RUN = HANDOFF_DIR=$(abspath $(HANDOFF)) $(LAYOUT) flow/handoff.tcl
+
+handoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/handoff.tcl
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF) $(LOGS)
+	cp $(BUILD)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	HANDOFF_STEP=views $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/handoff_views.log
+	HANDOFF_STEP="corner SS" $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/handoff_ss.log
+	HANDOFF_STEP="corner FF" $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/handoff_ff.log
+	HANDOFF_STEP="sdc func" HANDOFF_SDC=$(abspath $(SDC)) $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/handoff_func_sdc.log
+	HANDOFF_STEP="sdc shift" HANDOFF_SDC=$(abspath $(SHIFT_SDC)) $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/handoff_shift_sdc.log
+	@$(MAKE) --no-print-directory handoff-check
+
+# Fail on a missing or empty view
+handoff-check:
+	@missing=0; \
+	for file in $(HANDOFF_FILES); do \
+	  if [ -s $$file ]; then echo "handoff: $$file, $$(stat -L -c %s $$file) bytes"; \
+	  else echo "handoff: FAIL: $$file missing or empty"; missing=$$((missing + 1)); fi; \
+	done; \
+	if [ $$missing -ne 0 ]; then echo "handoff: FAIL: $$missing of $(words $(HANDOFF_FILES)) views missing or empty"; exit 1; fi; \
+	echo "handoff: PASS: $(words $(HANDOFF_FILES)) views in $(HANDOFF)"
+.PHONY: handoff handoff-check
+
+# Rebuild from a clean build folder, run the sign-off command and the own
+# checks, and write the hand-off views
+# The recipe must not name $(MAKE): make runs such a line even under -n, and
+# this one empties the build folder and starts the sign-off command.
+signoff:
+	BUILD=$(BUILD) bash scripts/signoff.sh
+.PHONY: signoff
