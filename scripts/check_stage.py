@@ -37,6 +37,14 @@ def main():
         print(f"stage: FAIL no slack summary in {log}")
         return 1
 
+    # Read the shift mode's line, written from the clock tree on
+    shift_pattern = re.compile(r"^(\S+): setup WNS (-?[\d.]+) ps at SS; hold WNS (-?[\d.]+) ps at SS, (-?[\d.]+) ps at FF in shift")
+    shift = None
+    for line in log.read_text(errors="replace").splitlines():
+        match = shift_pattern.match(line)
+        if match:
+            shift = match
+
     setup = float(found.group(2))
     tns = float(found.group(3))
     hold = float(found.group(4))
@@ -46,6 +54,10 @@ def main():
     failed = False
     # Before the clock tree the clocks are ideal and hold is not yet repaired
     checks = [("setup", setup)] if setup_only else [("setup", setup), ("hold", hold)]
+    if shift is not None and not setup_only:
+        shift_hold = min(float(shift.group(3)), float(shift.group(4)))
+        print(f"stage: {stage} shift setup WNS {float(shift.group(2)):.1f} ps, hold WNS {shift_hold:.1f} ps")
+        checks += [("shift-setup", float(shift.group(2))), ("shift-hold", shift_hold)]
     for kind, value in checks:
         key = f"flow-{stage}-{kind}"
         if value < 0.0 and key not in keys:
