@@ -33,7 +33,7 @@ step function signoff run signoff/ulrx.toml --only lock,design,bench,mutants --o
 step model make model
 
 # Lane unit test
-step lane bash tests/run_lane_test.sh
+step lane env LANE_TEST_BUILD=build/lanetest bash tests/run_lane_test.sh
 
 # Four-state reset check on the RTL
 step xprop env CHECK_DIR=build/checks bash scripts/xprop_check.sh rtl

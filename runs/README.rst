@@ -1,0 +1,16 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup at SS and hold
+is at FF in functional operation, all in ps; a shift-mode figure says so.
+Overflow counts global-route edges over capacity. DRC counts the router's
+violations at the end, or the deck's markers for a sign-off run. Area is that
+of cells and macros in um2 (at synthesis, with two lanes and with one).
+
+=====  ========  ==========  ======  =====  ==================  ========  ===  ===============  =============================================
+Run    Commit    Stage       WNS     TNS    Hold                Overflow  DRC  Area             Record
+=====  ========  ==========  ======  =====  ==================  ========  ===  ===============  =============================================
+r01    e5a8466   synthesis   n/a     n/a    n/a                 n/a       n/a  68,542 / 35,085  First synthesis and the choice of LANES
+r02    f56e0df   final       +13.8   0      +4.8                80        0    38,227           First full flow with one lane
+r03    f56e0df   sign-off    +17.9   0      +4.6, shift -78.6   n/a       522  38,227           First whole sign-off run
+=====  ========  ==========  ======  =====  ==================  ========  ===  ===============  =============================================
