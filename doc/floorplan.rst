@@ -46,6 +46,12 @@ edge, with the read outputs on the lower 37 um. R180 on the west bank of a
 pair and MX on the east bank turn the pin edge toward the channel and the
 outputs up toward the band.
 
+Every macro is placed with its M4 signal pins on the M4 tracks (0.048 um
+pitch). A mirrored copy has its pins at the far side of its height, so the
+floorplan takes each macro's offset from the tracks in its own orientation
+and moves it down onto them, or up where it would leave the core. The
+floorplan step stops if any signal pin is left off its tracks.
+
 ========  ================  ================  ==================
 Carrier   Bank p0 (R180)    Bank p1 (MX)      Channel (x, um)
 ========  ================  ================  ==================
@@ -268,11 +274,12 @@ flops, against about 510 on each other chain) and sets the shift length.
 Bumps
 -----
 
-The package's bumps are the only feed points. They lie on M9 at a 50 um
-pitch from (25, 25) um from the die's lower-left corner, in rows that
-alternate VDD and VSS, the first row VDD. Each bump lands on a 20 um square
-M9 pad. A bump whose pad would reach into the keep-out or off the die is
-absent.
+The package's bumps are the only feed points. They lie on M9 at a 50 um pitch
+from (25, 25) um from the die's lower-left corner, in rows that alternate VDD
+and VSS, the first row VDD. Each bump lands on a slotted pad that fills a 20
+um square with seven upright M9 stripes, 2 um wide and 1 um apart, because M9
+may be at most 2 um wide. The stripes are the supply pins. A bump whose pad
+would reach into the keep-out or off the die is absent.
 
 =======  ======  ==========================================  =========
 Row      Net     Columns (x, um)                             Bumps
@@ -292,18 +299,18 @@ keeps VSS from the bump at (325, 75) just below it, but draws VDD from
 Power grid
 ----------
 
-Every rail is fed from the bump pads downward. In the IR run each bump is
-fed at nine points spread over its pad, because a single point on the thin
-M9 reads about twice the drop. The platform gives M8 and M9 no resistance,
-so the flow sets them to the extraction rules' values before any drop
-analysis.
+Every rail is fed from the bump pads downward. In the IR run each bump is fed
+at 21 points, at the middle and 2.5 um inside the ends of each of its stripes,
+because a single point on the thin M9 reads about twice the drop. The platform
+gives M8 and M9 no resistance, so the flow sets them to the extraction rules'
+values before any drop analysis.
 
 =====  ==========  ====================================  =====================
 Layer  Direction   Straps                                Pitch
 =====  ==========  ====================================  =====================
-M9     vertical    VDD and VSS, 1.6 um, 0.8 um apart,    50 um a pair
+M9     vertical    VDD and VSS, 1.6 um, 1.0 um apart,    50 um a pair
                    between the bump columns
-M8     horizontal  VDD and VSS, 1.6 um, 0.8 um apart,    25 um a pair
+M8     horizontal  VDD and VSS, 1.6 um, 1.0 um apart,    25 um a pair
                    under each bump row and between rows
 M7     vertical    0.544 um                              10 um
 M6     horizontal  0.160 um                              5.4 um
@@ -312,23 +319,27 @@ M5     vertical    0.288 um over the macros, 0.096 um    2.7 um over macros,
 M2/M1  rails       0.018 um on every cell row            0.27 um
 =====  ==========  ====================================  =====================
 
-Each pad joins the M8 strap of its own net beneath it through a row of M8 to
-M9 vias. The SRAMs connect through their M4 supply pins to the M5 straps,
-which are wider and denser over the banks and delay lines because no signal
-needs M5 there. In the channels and the band M5 is narrow, to leave its
-tracks to the crossbar. The via arrays between M6 and M7 and between M8 and
-M9 are given a cut pitch of their own, because the grid generator's default
-via spacing between M6 and M7 breaks the deck's rule for V6.
+Each pad stripe joins the M8 strap of its own net beneath it through one M8 to
+M9 via, and through that strap the M9 straps. The SRAMs connect through their
+M4 supply pins to the M5 straps, which are wider and denser over the banks and
+delay lines because no signal needs M5 there. In the channels and the band M5
+is narrow, to leave its tracks to the crossbar. The via arrays between M6 and
+M7 and between M8 and M9 are given a cut pitch of their own, because the grid
+generator's default via spacing between M6 and M7 breaks the deck's rule for
+V6.
 
 Only the M8 and M9 straps cross the keep-out, and they have no via to M7
-there. In die coordinates the keep-out starts at x = 292.16 and y = 107.16,
-so the M8 pairs at y = 125, 150 and 175 lie inside it east of x = 292 and
-cannot feed the cells below. The pair at y = 100 runs through the strip. An
-added VDD strap on M8 runs just below the keep-out's lower edge to the east
-edge, with vias to M7. It is tied to the M9 VDD straps that cross the
-keep-out, which the pad at (275, 125) feeds through the M8 strap at
-y = 125, so the strip draws VDD from that row as well as from the row at
-y = 25.
+there. In die coordinates the keep-out starts at x = 292.16 and y = 107.16, so
+the M8 pairs at y = 125, 150 and 175 lie inside it east of x = 292 and cannot
+feed the cells below. The pair at y = 100 runs through the strip. An added VDD
+strap on M8 runs just below the keep-out's lower edge to the east edge, its
+top edge 0.1 um under it, with vias to M7. It is tied to the M9 VDD straps
+that cross the keep-out, which the pad at (275, 125) feeds through the M8
+strap at y = 125, so the strip draws VDD from that row as well as from the row
+at y = 25. The grid generator drops, without a message, a strap that lies
+under 2 um from another strap of its net, so this strap keeps to the keep-
+out's edge, and the floorplan step stops if the strap or its vias to M7 and M9
+are missing.
 
 IR budget
 ---------

@@ -98,6 +98,66 @@ set x0 $core_margin
 set y0 $core_margin
 set x1 [expr {$core_margin + $core_w}]
 set y1 [expr {$core_margin + $core_h}]
+
+# Offset of each signal pin from the tracks of its layer
+# Returns the pins' common offset in x and in y, in dbu, or an error when
+# the pins of one macro are offset differently.
+proc track_offsets {inst} {
+  set block [$inst getBlock]
+  set offsets {x {} y {}}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL" || [$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set axis y
+      set tracks [lrange [$grid getGridY] 0 1]
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      set axis x
+      set tracks [lrange [$grid getGridX] 0 1]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    lassign $tracks first second
+    set pitch [expr {$second - $first}]
+    dict lappend offsets $axis [list [expr {($centre - $first) % $pitch}] $pitch [$iterm getName]]
+  }
+  set result {}
+  foreach axis {x y} {
+    set found [lsort -unique -index 0 [dict get $offsets $axis]]
+    if {[llength $found] > 1} {
+      error "floorplan: [$inst getName] has signal pins at [llength $found] different offsets from the $axis tracks, such as [lindex $found 0 2] and [lindex $found 1 2]"
+    }
+    lappend result [expr {[llength $found] ? [lindex $found 0 0] : 0}] [expr {[llength $found] ? [lindex $found 0 1] : 1}]
+  }
+  return $result
+}
+
+# Place a macro with its signal pins on their tracks
+# The pins' offset from the tracks depends on the orientation, because a
+# mirrored copy has them at the far side of the macro. The macro moves down or
+# left onto the tracks, or up or right where that would leave the core.
+proc place_on_tracks {name x y orient} {
+  global dbu x0 y0 block
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  set inst [$block findInst $name]
+  lassign [track_offsets $inst] offset_x pitch_x offset_y pitch_y
+  set box [$inst getBBox]
+  set shift_x [expr {[$box xMin] - $offset_x < round($x0 * $dbu) ? $pitch_x - $offset_x : -$offset_x}]
+  set shift_y [expr {[$box yMin] - $offset_y < round($y0 * $dbu) ? $pitch_y - $offset_y : -$offset_y}]
+  set shift_x [expr {$shift_x == $pitch_x ? 0 : $shift_x}]
+  set shift_y [expr {$shift_y == $pitch_y ? 0 : $shift_y}]
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name $name -orientation $orient -exact \
+    -location [list [expr {double([$box xMin] + $shift_x) / $dbu}] [expr {double([$box yMin] + $shift_y) / $dbu}]]
+}
 set keepout [list [expr {$die_w - $keepout_size}] [expr {$die_h - $keepout_size}] $die_w $die_h]
 set usable [expr {$core_w * $core_h - pow($x1 - [lindex $keepout 0], 2)}]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
@@ -133,7 +193,7 @@ foreach inst $macros {
     set y $y0
     set orient [expr {$part == 0 ? "R180" : "MX"}]
   }
-  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  place_on_tracks $name $x $y $orient
 }
 
 # Find the band between the rows as placed
@@ -188,27 +248,39 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       fakeregfile_64x64 { set x [expr {$pair_x - $stage_gap - $regfile_w}] }
       default           { set x $pair_x }
     }
-    place_macro -macro_name $name -location [list $x [expr {$y1 - $below - $height}]] -orientation R0
+    place_on_tracks $name $x [expr {$y1 - $below - $height}] R0
     continue
   }
   if {$master eq "fakeram_256x128"} {
     set x [expr {$x1 - 2 * $line_w - $bank_channel + $lane * ($line_w + $bank_channel)}]
-    place_macro -macro_name $name -location [list $x $y0] -orientation [expr {$lane == 0 ? "MY" : "R0"}]
+    place_on_tracks $name $x $y0 [expr {$lane == 0 ? "MY" : "R0"}]
     continue
   }
   set left [expr {$row_start + (2 + $lane) * $pair_pitch + $bank_w + $bank_channel}]
   set column [expr {$master eq "fakeregfile_64x64" ? 1 : 0}]
   set x [expr {$left + $stage_gap + $column * ($line_w + $stage_gap)}]
   if {$lane == 0} {
-    place_macro -macro_name $name -location [list $x [expr {$band_low + $below}]] -orientation R0
+    place_on_tracks $name $x [expr {$band_low + $below}] R0
   } else {
-    place_macro -macro_name $name -location [list $x [expr {$band_high - $below - $height - 0.1}]] -orientation MX
+    place_on_tracks $name $x [expr {$band_high - $below - $height - 0.1}] MX
   }
 }
 
+# Check that every macro signal pin is on a track
+set pin_count 0
 foreach inst $macros {
+  lassign [track_offsets $inst] offset_x pitch_x offset_y pitch_y
+  if {$offset_x != 0 || $offset_y != 0} {
+    error "floorplan: [$inst getName] ([$inst getOrient]) has its signal pins [um $offset_x] um and [um $offset_y] um off the tracks in x and y"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      incr pin_count
+    }
+  }
   $inst setPlacementStatus FIRM
 }
+puts "floorplan: $pin_count signal pins of [llength $macros] macros lie on their tracks"
 
 # Block the keep-out
 # Cells and macros stay out, and so do signal and supply wires on M1 to M7.

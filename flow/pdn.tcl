@@ -34,7 +34,9 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $pair_gap -pitch $
 # The keep-out removes the bumps over its corner. The region below it loses
 # most the net of the lowest absent bump, so an added M8 strap of that net
 # runs just below the keep-out's lower edge and takes it from the M9 straps
-# that cross the keep-out.
+# that cross the keep-out. The grid generator drops, without a message, a
+# strap that lies under 2 um from another strap of its net, so this one keeps
+# to the keep-out's edge and is looked for once the grid is built.
 set absent_y 1e9
 for {set row 0} {$bump_y + $row * $bump_pitch < $die_h} {incr row} {
   set y [expr {$bump_y + $row * $bump_pitch}]
@@ -46,9 +48,8 @@ for {set row 0} {$bump_y + $row * $bump_pitch < $die_h} {incr row} {
     }
   }
 }
-set below_keepout [expr {[lindex $keepout 1] - $core_margin - $m8_width - 0.4}]
+set below_keepout [expr {[lindex $keepout 1] - $core_margin - $m8_width / 2.0 - 0.1}]
 add_pdn_stripe -grid core -layer M8 -nets $strap_net -width $m8_width -pitch $die_h -number_of_straps 1 -offset $below_keepout
-puts "pdn: added $strap_net strap on M8 below the keep-out"
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -69,9 +70,48 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
+# Check the strap below the keep-out
+# It must reach under the keep-out and join M7 below and the M9 straps above.
+set keepout_dbu [to_dbu $keepout]
+set strap {}
+foreach wire [[$block findNet $strap_net] getSWires] {
+  foreach box [$wire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M8" && [$box yMax] <= [lindex $keepout_dbu 1] &&
+        [$box yMin] > [lindex $keepout_dbu 1] - round(2 * $m8_width * $dbu) && [$box xMax] > [lindex $keepout_dbu 0]} {
+      set strap $box
+    }
+  }
+}
+if {$strap eq {}} {
+  error "pdn: the grid has no $strap_net strap on M8 below the keep-out"
+}
+set strap_vias(M7) 0
+set strap_vias(M8) 0
+foreach wire [[$block findNet $strap_net] getSWires] {
+  foreach box [$wire getWires] {
+    if {![$box isVia] || [$box yMin] < [$strap yMin] || [$box yMax] > [$strap yMax]} {
+      continue
+    }
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} {
+      continue
+    }
+    set bottom [[$via getBottomLayer] getName]
+    if {$bottom eq "M7" || ($bottom eq "M8" && [$box xMin] >= [lindex $keepout_dbu 0])} {
+      incr strap_vias($bottom)
+    }
+  }
+}
+if {$strap_vias(M7) == 0 || $strap_vias(M8) == 0} {
+  error "pdn: the $strap_net strap below the keep-out has $strap_vias(M7) vias to M7 and $strap_vias(M8) to the M9 straps over the keep-out"
+}
+puts [format "pdn: %s strap on M8 at y = %.3f to %.3f um, %d vias to M7, %d to the M9 straps over the keep-out" \
+  $strap_net [um [$strap yMin]] [um [$strap yMax]] $strap_vias(M7) $strap_vias(M8)]
+
 # Draw the bump pads
-# Each bump lands on a square M9 pad, joined to the M8 strap of its own net
-# below by rows of the grid's own M8 to M9 via.
+# M9 may be at most 2 um wide, so each bump lands on a slotted pad of upright
+# M9 stripes that fill its square. Every stripe joins the M8 strap of its own
+# net below by the grid's own M8 to M9 via, and through it the M9 straps.
 set m8_layer [$tech findLayer M8]
 set m9_layer [$tech findLayer M9]
 set pad_via {}
@@ -92,6 +132,22 @@ if {$pad_via eq {}} {
   error "pdn: no M8 to M9 via in the grid"
 }
 set via_width [expr {[[$pad_via getBBox] xMax] - [[$pad_via getBBox] xMin]}]
+set stripe_width 2.0
+set stripe_gap 1.0
+set stripe_count [expr {int(($bump_pad + $stripe_gap) / ($stripe_width + $stripe_gap))}]
+if {round($stripe_width * $dbu) < $via_width} {
+  error "pdn: the M8 to M9 via is wider than a pad stripe"
+}
+proc pad_stripes {x y} {
+  global bump_pad stripe_width stripe_gap stripe_count
+  set span [expr {$stripe_count * $stripe_width + ($stripe_count - 1) * $stripe_gap}]
+  set stripes {}
+  for {set index 0} {$index < $stripe_count} {incr index} {
+    set left [expr {$x - $span / 2.0 + $index * ($stripe_width + $stripe_gap)}]
+    lappend stripes [to_dbu [list $left [expr {$y - $bump_pad / 2.0}] [expr {$left + $stripe_width}] [expr {$y + $bump_pad / 2.0}]]]
+  }
+  return $stripes
+}
 set bump_count(VDD) 0
 set bump_count(VSS) 0
 for {set row 0} {$bump_y + $row * $bump_pitch < $die_h} {incr row} {
@@ -109,26 +165,27 @@ for {set row 0} {$bump_y + $row * $bump_pitch < $die_h} {incr row} {
       continue
     }
     set pad [to_dbu [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]]
-    odb::dbSBox_create $wire $m9_layer {*}$pad STRIPE
-    lappend bump_list [list $net_name $x $y]
-    incr bump_count($net_name)
+    set straps {}
     foreach box [$wire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $m8_layer} {
-        continue
-      }
-      set strap_low [$box yMin]
-      set strap_high [$box yMax]
-      if {$strap_high < [lindex $pad 1] || $strap_low > [lindex $pad 3]} {
-        continue
-      }
-      set via_y [expr {($strap_low + $strap_high) / 2}]
-      for {set via_x [expr {[lindex $pad 0] + $via_width / 2}]} {$via_x + $via_width / 2 <= [lindex $pad 2]} {incr via_x $via_width} {
-        odb::dbSBox_create $wire $pad_via $via_x $via_y STRIPE
+      if {![$box isVia] && [$box getTechLayer] eq $m8_layer && [$box yMin] >= [lindex $pad 1] && [$box yMax] <= [lindex $pad 3] &&
+          [$box xMin] <= [lindex $pad 0] && [$box xMax] >= [lindex $pad 2]} {
+        lappend straps [expr {([$box yMin] + [$box yMax]) / 2}]
       }
     }
+    if {[llength $straps] == 0} {
+      error "pdn: no $net_name strap on M8 under the pad at ($x, $y)"
+    }
+    foreach stripe [pad_stripes $x $y] {
+      odb::dbSBox_create $wire $m9_layer {*}$stripe STRIPE
+      foreach via_y $straps {
+        odb::dbSBox_create $wire $pad_via [expr {([lindex $stripe 0] + [lindex $stripe 2]) / 2}] $via_y STRIPE
+      }
+    }
+    lappend bump_list [list $net_name $x $y]
+    incr bump_count($net_name)
   }
 }
-puts "pdn: $bump_count(VDD) VDD and $bump_count(VSS) VSS bumps"
+puts "pdn: $bump_count(VDD) VDD and $bump_count(VSS) VSS bumps, each on $stripe_count M9 stripes of $stripe_width um"
 
 # Make each pad a pin of its supply
 # The block's supply pins are its bump pads, so the grid check and the
@@ -146,9 +203,10 @@ foreach net_name {VDD VSS} {
 }
 foreach bump $bump_list {
   lassign $bump net_name x y
-  set half [expr {$bump_pad / 2.0}]
   set bpin [odb::dbBPin_create [$block findBTerm $net_name]]
-  odb::dbBox_create $bpin $m9_layer {*}[to_dbu [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]]
+  foreach stripe [pad_stripes $x $y] {
+    odb::dbBox_create $bpin $m9_layer {*}$stripe
+  }
   $bpin setPlacementStatus FIRM
 }
 set bump_file [open $build/bumps.txt w]
