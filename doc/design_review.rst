@@ -47,22 +47,22 @@ two-lane plan say in their fix how that build meets them.
      - Each FFT stage sits beside its own SRAM, in three columns west of
        the keep-out. Only the 32-bit sample stream crosses, one cycle over
        about 90 um from the funnel to stage 1.
-     - first placed trial run (congestion map, lane paths)
+     - placed run r02 (congestion map, lane paths)
    * - 4
      - All 32 groups step from +1,023 to -1,024 between two symbols:
        64 windows release within 145 samples and 14 are dropped.
      - serious
      - Offsets limited to -512 to +511, so the largest step is 1,023.
        Out-of-range packets are refused with kind 1.
-     - backlog run (every group steps +511 to -512, no window missed) and
-       configuration run (+512 refused)
+     - offsets run (every group steps +511 to -512, no window missed) and
+       config run (+512 refused)
    * - 5
      - ``core_rst_n`` alone with a beat every ``rx_clk`` cycle: 2 to 3 beats
        enter a FIFO whose read side is in reset, and the pointers disagree.
      - serious
      - Each reset pin is synchronized into both domains. The FIFO is held in
        reset while either reset is asserted, its read side released last.
-     - reset run (each reset alone in mid-traffic, at its minimum length,
+     - reset_core and reset_rx runs (each reset alone in mid-traffic, at its minimum length,
        in each cycle of a pointer transfer, access right after release)
    * - 6
      - ``bin_ready`` low for about 175 cycles after a late issue lets the
@@ -89,7 +89,7 @@ two-lane plan say in their fix how that build meets them.
        that holds the egress logic only. The lane's five SRAMs stand west of
        the keep-out, and its cells take the band east of the middle and
        spread west of it where that region is full.
-     - first placed trial run (regions and their utilization)
+     - placed run r02 (regions and their utilization)
    * - 9
      - A cut east of the middle carried about 2,280 nets against 2,441 M4
        and M6 tracks.
@@ -98,7 +98,7 @@ two-lane plan say in their fix how that build meets them.
        with one lane), and the SDF loops stay local. The cut east of the
        middle now carries about 770 nets against 3,682 tracks in the
        101 um band.
-     - first placed trial run (global-route overflow, band congestion)
+     - placed run r02 (global-route overflow, band congestion)
    * - 10
      - The keep-out removes the VSS bump at (425, 175), and the region below
        it draws VSS from up to 80 um away. The SRAMs alone drop about 13 mV
@@ -111,7 +111,8 @@ two-lane plan say in their fix how that build meets them.
        about 60 um away, so the added M8 strap along the keep-out's lower
        edge carries VDD, tied to the M9 straps that cross it. The lane's
        SRAMs stand within about 25 um of bumps.
-     - IR run (map per rail, worst instance beside the keep-out)
+     - sign-off run r04, ir check (map per rail, worst instance beside the
+       keep-out)
    * - 11
      - ``window_cycles`` from final beats jittered by up to 255 cycles, and
        groups with no RB had no final beat.
@@ -129,7 +130,7 @@ two-lane plan say in their fix how that build meets them.
        rotated by exp(j 2,048 step).
      - minor
      - k is the signed subcarrier index.
-     - configuration run (nonzero steps, bins of both half-bands against
+     - config run (nonzero steps, bins of both half-bands against
        the model)
    * - 14
      - BIST pins in ``func`` at 40% of 5 ns gave -1.3 ns against
@@ -137,14 +138,14 @@ two-lane plan say in their fix how that build meets them.
      - minor
      - ``test_bist_start`` is synchronized, done and fail are held levels,
        and the pins are asynchronous in ``func`` with a written reason.
-     - memory test run and sign-off timing in both modes
+     - bist run and sign-off timing in both modes
    * - 15
      - The read budget was about 40 ps generous, and the select path was not
        budgeted.
      - minor
      - Budget recomputed to 366 ps after derate, LVT crossbar, select path
        budgeted, advance counted at 30 ps.
-     - first placed trial run (read paths at SS) and sign-off timing
+     - placed run r02 (read paths at SS) and sign-off timing
    * - 16
      - The cell estimate was low (crossbar about 11,000, configuration store
        about 7,600 flops).
@@ -152,7 +153,7 @@ two-lane plan say in their fix how that build meets them.
      - Estimate by unit raised to about 100,000 with two lanes. Synthesis
        decided ``LANES``: 117,937 cells with two lanes and 63,853 with one,
        so the block has one lane.
-     - first synthesis run (cell count by unit)
+     - synthesis run r01 (cell count by unit)
    * - 17
      - Egress backpressure holds the queue past symbol n + 2, so a window of
        symbol n is issued after its configuration set was reused.
@@ -167,7 +168,7 @@ two-lane plan say in their fix how that build meets them.
      - serious
      - Assertion is synchronized as well as release, and the ports are closed
        from registers a cycle before the logic enters reset.
-     - reset run (random start state, each reset alone and together, in each
+     - reset_core and reset_rx runs (random start state, each reset alone and together, in each
        cycle of a transfer)
    * - 19
      - After a reset in mid-packet the rest of a configuration packet was
@@ -175,12 +176,12 @@ two-lane plan say in their fix how that build meets them.
      - serious
      - Configuration beats carry a first-beat flag (``tuser[3]``), and beats
        are discarded until one arrives.
-     - configuration run (``rx_rst_n`` in mid-packet, then a full packet)
+     - config run (``rx_rst_n`` in mid-packet, then a full packet)
    * - 20
      - Starting the memory test during traffic corrupted windows already in
        the FFT.
      - serious
      - Issue stops, issued windows finish and leave, and then the memories
        are tested.
-     - memory test run (started during the workload, every issued window
+     - bist run (started during the workload, every issued window
        sent whole)

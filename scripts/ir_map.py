@@ -67,8 +67,8 @@ def main():
     drops = [(x, y, abs(volts - supply)) for x, y, volts in points]
     worst = max(drops, key=lambda point: point[2])
 
-    # Keep the worst drop of each 2 um bin
-    scale = 2.0
+    # Keep the worst drop of each 1 um bin
+    scale = 1.0
     width = int(die_width / scale) + 1
     height = int(die_height / scale) + 1
     grid = [[None] * width for _ in range(height)]
