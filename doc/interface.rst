@@ -168,7 +168,8 @@ Kind    Name             Cause
 ======  ===============  ====================================================
 
 A carrier's stream restarts after either reset, after a memory test, when
-two starts of symbol are not 2,192 or 2,224 samples apart, and when no
+two starts of symbol are not 2,192 or 2,224 samples apart (the later start
+then begins the new stream and arms its own windows), and when no
 sample beat of the carrier has arrived for more than 65,536 ``core_clk``
 cycles. None of a dropped window's bins has left when it is dropped, and it
 sends no final beat.
@@ -216,7 +217,11 @@ Bits       Field          Meaning
 [127:32]   reserved       0
 =========  =============  ===================================================
 
-A drop report also sets ``symbol`` and ``group`` of the dropped window.
+A drop report also sets ``symbol`` and ``group`` of the dropped window. The
+``drops`` count includes the report's own drop. A drop whose report finds
+the report queue full is still counted, and its report is lost. A packet cut
+by a new first beat is refused with kind 2, and a packet with several faults
+gets the kind of the first one in beat order.
 
 Ordering and contention
 -----------------------
@@ -258,6 +263,10 @@ Reset                  Effect
                        packet is abandoned without an acknowledge.
 both                   everything is reset
 =====================  ===================================================
+
+A port closes within four edges of its own clock after either pin that
+resets the logic behind it falls. A stream restart that an ingress reset
+causes takes effect when the reset ends.
 
 A reset pin must stay low for at least 32 ``rx_clk`` cycles (65.1 ns) with
 both clocks running. After both pins are high, the first beat can be
