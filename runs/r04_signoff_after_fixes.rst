@@ -51,5 +51,11 @@ the band's west part stay within it. The grid's M5 straps in the band are
 which is too thin for 1.8 W/mm2 at that distance from the bumps. This miss
 is listed in ``signoff/pending``.
 
+The flow's own figures for this layout are -22.7 ps setup (TNS -86.4 ps)
+after placement, where the banks and lane SRAMs now sit on the M4 tracks,
+and +8.8 ps setup and +5.3 ps hold after the tree, routing and fill. The
+placed miss is listed in ``signoff/pending`` and is repaired by the tree
+stage.
+
 Not run here: DRC on the 562 windows outside the draw (a second draw on the
 previous layout found nothing beyond stock rules either).
