@@ -7,18 +7,23 @@ set_voltage_domain -power VDD -ground VSS
 
 # Place the straps from the bump map
 # Bumps sit on a 50 um pitch from (25, 25) in rows of VDD and VSS by turns.
-# M8 carries a VDD and VSS pair every 25 um, one pair under each bump row and
-# one between rows. M9 pairs run between the bump columns and cross the
-# keep-out, which M5 to M7 avoid.
+# M8 carries VDD and VSS pairs densely, so several straps of a row's net lie
+# under each pad and spread its current along the row. M9 pairs fill the gap
+# between the pad columns, 1 um clear of the pads, and cross the keep-out,
+# which M5 to M7 avoid.
 lassign $bump_first bump_x bump_y
 set pair_gap 1.0
 set m8_offset [expr {$bump_y - $core_margin - $m8_width - $pair_gap / 2.0}]
 while {$m8_offset - $m8_pitch > 0} {
   set m8_offset [expr {$m8_offset - $m8_pitch}]
 }
-set m9_offset [expr {$bump_x + $bump_pitch / 2.0 - $core_margin - $m9_width - $pair_gap / 2.0}]
-while {$m9_offset - $bump_pitch > 0} {
-  set m9_offset [expr {$m9_offset - $bump_pitch}]
+set m9_span [expr {$m9_pairs * $m9_pair_pitch - ($m9_pair_pitch - 2 * $m9_width - $pair_gap)}]
+if {$m9_span + 2 * $pair_gap > $bump_pitch - $bump_pad} {
+  error "pdn: $m9_pairs M9 pairs take $m9_span um, more than the gap between the pads allows"
+}
+set m9_first [expr {$bump_x + $bump_pitch / 2.0 - $m9_span / 2.0}]
+while {$m9_first - $bump_pitch > 0} {
+  set m9_first [expr {$m9_first - $bump_pitch}]
 }
 
 define_pdn_grid -name core -voltage_domains CORE
@@ -28,28 +33,10 @@ add_pdn_stripe -grid core -layer M5 -width [lindex $m5_width 1] -spacing 0.48 -p
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.32 -pitch $m6_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.64 -pitch $m7_pitch -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $pair_gap -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $pair_gap -pitch $bump_pitch -offset $m9_offset
-
-# Add a strap below the keep-out
-# The keep-out removes the bumps over its corner. The region below it loses
-# most the net of the lowest absent bump, so an added M8 strap of that net
-# runs just below the keep-out's lower edge and takes it from the M9 straps
-# that cross the keep-out. The grid generator drops, without a message, a
-# strap that lies under 2 um from another strap of its net, so this one keeps
-# to the keep-out's edge and is looked for once the grid is built.
-set absent_y 1e9
-for {set row 0} {$bump_y + $row * $bump_pitch < $die_h} {incr row} {
-  set y [expr {$bump_y + $row * $bump_pitch}]
-  for {set column 0} {$bump_x + $column * $bump_pitch < $die_w} {incr column} {
-    set x [expr {$bump_x + $column * $bump_pitch}]
-    if {$x + $bump_pad / 2.0 > [lindex $keepout 0] && $y + $bump_pad / 2.0 > [lindex $keepout 1] && $y < $absent_y} {
-      set absent_y $y
-      set strap_net [expr {$row % 2 == 0 ? "VDD" : "VSS"}]
-    }
-  }
+for {set pair 0} {$pair < $m9_pairs} {incr pair} {
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $pair_gap -pitch $bump_pitch \
+    -offset [expr {$m9_first + $m9_width / 2.0 - $core_margin + $pair * $m9_pair_pitch}]
 }
-set below_keepout [expr {[lindex $keepout 1] - $core_margin - $m8_width / 2.0 - 0.1}]
-add_pdn_stripe -grid core -layer M8 -nets $strap_net -width $m8_width -pitch $die_h -number_of_straps 1 -offset $below_keepout
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -62,56 +49,29 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # The banks and delay lines connect through their M4 pins. Over them M5 needs
 # no signal tracks, so its straps are wider and denser there than in the
 # channels and the band.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_names \
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lrange $macro_names 0 end-1] \
   -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
 add_pdn_stripe -grid macros -layer M5 -width [lindex $m5_width 0] -spacing 0.48 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
-pdngen
+# Double M6 over the register files
+# A register file draws its power from a small area, so M6 is doubled over
+# it to carry the current out to the M7 straps.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells [lindex $macro_names end] \
+  -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+add_pdn_stripe -grid regfiles -layer M5 -width [lindex $m5_width 0] -spacing 0.48 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid regfiles -layer M6 -width $m6_width -spacing 0.32 -pitch $macro_m6_pitch -offset 1.0
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
-# Check the strap below the keep-out
-# It must reach under the keep-out and join M7 below and the M9 straps above.
-set keepout_dbu [to_dbu $keepout]
-set strap {}
-foreach wire [[$block findNet $strap_net] getSWires] {
-  foreach box [$wire getWires] {
-    if {![$box isVia] && [[$box getTechLayer] getName] eq "M8" && [$box yMax] <= [lindex $keepout_dbu 1] &&
-        [$box yMin] > [lindex $keepout_dbu 1] - round(2 * $m8_width * $dbu) && [$box xMax] > [lindex $keepout_dbu 0]} {
-      set strap $box
-    }
-  }
-}
-if {$strap eq {}} {
-  error "pdn: the grid has no $strap_net strap on M8 below the keep-out"
-}
-set strap_vias(M7) 0
-set strap_vias(M8) 0
-foreach wire [[$block findNet $strap_net] getSWires] {
-  foreach box [$wire getWires] {
-    if {![$box isVia] || [$box yMin] < [$strap yMin] || [$box yMax] > [$strap yMax]} {
-      continue
-    }
-    set via [$box getBlockVia]
-    if {$via eq "NULL"} {
-      continue
-    }
-    set bottom [[$via getBottomLayer] getName]
-    if {$bottom eq "M7" || ($bottom eq "M8" && [$box xMin] >= [lindex $keepout_dbu 0])} {
-      incr strap_vias($bottom)
-    }
-  }
-}
-if {$strap_vias(M7) == 0 || $strap_vias(M8) == 0} {
-  error "pdn: the $strap_net strap below the keep-out has $strap_vias(M7) vias to M7 and $strap_vias(M8) to the M9 straps over the keep-out"
-}
-puts [format "pdn: %s strap on M8 at y = %.3f to %.3f um, %d vias to M7, %d to the M9 straps over the keep-out" \
-  $strap_net [um [$strap yMin]] [um [$strap yMax]] $strap_vias(M7) $strap_vias(M8)]
+pdngen
 
 # Draw the bump pads
 # M9 may be at most 2 um wide, so each bump lands on a slotted pad of upright
-# M9 stripes that fill its square. Every stripe joins the M8 strap of its own
-# net below by the grid's own M8 to M9 via, and through it the M9 straps.
+# M9 stripes that fill its square. Every stripe joins each M8 strap of its
+# own net below by the grid's own M8 to M9 via, and through them the M9 straps.
 set m8_layer [$tech findLayer M8]
 set m9_layer [$tech findLayer M9]
 set pad_via {}

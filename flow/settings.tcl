@@ -59,13 +59,16 @@ set bump_pitch        50.0
 set bump_first        {25.0 25.0}
 set bump_pad          20.0
 set bump_rows         4
-set m9_width          1.6
-set m8_width          1.6
-set m8_pitch          25.0
-set m7_width          0.544
-set m7_pitch          10.0
+set m9_width          1.8
+set m9_pairs          5
+set m9_pair_pitch     5.6
+set m8_width          2.0
+set m8_pitch          6.0
+set m7_width          0.800
+set m7_pitch          5.0
 set m6_width          0.288
 set m6_pitch          5.4
+set macro_m6_pitch    1.35
 set m5_width          {0.504 0.120}
 set m5_pitch          10.8
 set m6_m7_cut_pitch   0.078
