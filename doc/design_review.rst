@@ -104,15 +104,14 @@ two-lane plan say in their fix how that build meets them.
        it draws VSS from up to 80 um away. The SRAMs alone drop about 13 mV
        there at 1.25 times the workload.
      - serious
-     - M8 straps of each net at a 25 um pitch and bumps fed over their
-       pads. On the 370 x 185 um core the keep-out removes the bumps at
-       (325, 125) and (325, 175), leaving 13 of each net. The strip below
-       it holds no SRAM and has a VSS bump just below. Its VDD comes from
-       about 60 um away, so the added M8 strap along the keep-out's lower
-       edge carries VDD, tied to the M9 straps that cross it. The lane's
-       SRAMs stand within about 25 um of bumps.
-     - sign-off run r04, ir check (map per rail, worst instance beside the
-       keep-out)
+     - Bumps fed over their pads. On the 370 x 185 um core the keep-out
+       removes the bumps at (325, 125) and (325, 175), leaving 13 of each
+       net. The first grid still dropped 9.5 % on VDD in the band's
+       north-east (run r04), so M8 pairs now run every 6 um under every
+       pad and through the strip below the keep-out, five M9 pairs run
+       between the pad columns and M7 is doubled.
+     - sign-off runs r04 and r05, ir check (map per rail, worst instance
+       beside the keep-out)
    * - 11
      - ``window_cycles`` from final beats jittered by up to 255 cycles, and
        groups with no RB had no final beat.

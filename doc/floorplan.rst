@@ -308,38 +308,39 @@ values before any drop analysis.
 =====  ==========  ====================================  =====================
 Layer  Direction   Straps                                Pitch
 =====  ==========  ====================================  =====================
-M9     vertical    VDD and VSS, 1.6 um, 1.0 um apart,    50 um a pair
-                   between the bump columns
-M8     horizontal  VDD and VSS, 1.6 um, 1.0 um apart,    25 um a pair
-                   under each bump row and between rows
-M7     vertical    0.544 um                              10 um
-M6     horizontal  0.160 um                              5.4 um
-M5     vertical    0.288 um over the macros, 0.096 um    2.7 um over macros,
+M9     vertical    five VDD and VSS pairs, 1.8 um, in    5.6 um a pair
+                   each gap between the pad columns,
+                   1 um clear of the pads
+M8     horizontal  VDD and VSS pairs, 2.0 um             6 um a pair
+M7     vertical    0.8 um                                5 um
+M6     horizontal  0.288 um, and denser over the         5.4 um, 1.35 um over
+                   register files                        the register files
+M5     vertical    0.504 um over the macros, 0.12 um     2.7 um over macros,
                    in the channels and the band          10.8 um elsewhere
 M2/M1  rails       0.018 um on every cell row            0.27 um
 =====  ==========  ====================================  =====================
 
-Each pad stripe joins the M8 strap of its own net beneath it through one M8 to
-M9 via, and through that strap the M9 straps. The SRAMs connect through their
-M4 supply pins to the M5 straps, which are wider and denser over the banks and
-delay lines because no signal needs M5 there. In the channels and the band M5
-is narrow, to leave its tracks to the crossbar. The via arrays between M6 and
-M7 and between M8 and M9 are given a cut pitch of their own, because the grid
-generator's default via spacing between M6 and M7 breaks the deck's rule for
-V6.
+Each pad stripe lands on several M8 straps of its own net, so the current
+leaves the pad over its whole width, and the M9 pairs between the pad columns
+carry it along the die. The SRAMs connect through their M4 supply pins to
+the M5 straps, which are wider and denser over the banks and delay lines
+because no signal needs M5 there. The register files get their own denser M6
+and a connection from M6 to M7, because their 2 mW enter through a narrow
+footprint. In the channels and the band M5 is narrow, to leave its tracks to
+the crossbar. The via arrays between M6 and M7 and between M8 and M9 are given
+a cut pitch of their own, because the grid generator's default via spacing
+between M6 and M7 breaks the deck's rule for V6.
+
+The first grid (M9 one 1.6 um pair every 50 um, M8 1.6 um every 25 um, M7
+0.544 um every 10 um) dropped 9.5 % on VDD and 7.3 % on VSS in run r04. The
+resistance sat in the single M8 strap under each pad with one thin M9 strap
+beside it, and in M7 carrying the current 60 um up into the band from the
+VDD row at y = 125. Denser M5 made no difference. M7 power now takes about a
+third of the layer, against a tenth before.
 
 Only the M8 and M9 straps cross the keep-out, and they have no via to M7
-there. In die coordinates the keep-out starts at x = 292.16 and y = 107.16, so
-the M8 pairs at y = 125, 150 and 175 lie inside it east of x = 292 and cannot
-feed the cells below. The pair at y = 100 runs through the strip. An added VDD
-strap on M8 runs just below the keep-out's lower edge to the east edge, its
-top edge 0.1 um under it, with vias to M7. It is tied to the M9 VDD straps
-that cross the keep-out, which the pad at (275, 125) feeds through the M8
-strap at y = 125, so the strip draws VDD from that row as well as from the row
-at y = 25. The grid generator drops, without a message, a strap that lies
-under 2 um from another strap of its net, so this strap keeps to the keep-
-out's edge, and the floorplan step stops if the strap or its vias to M7 and M9
-are missing.
+there. The dense M8 pairs also run through the strip below the keep-out, so
+no added strap is needed there.
 
 IR budget
 ---------
