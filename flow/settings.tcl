@@ -64,8 +64,8 @@ set m9_pairs          5
 set m9_pair_pitch     5.6
 set m8_width          2.0
 set m8_pitch          6.0
-set m7_width          0.800
-set m7_pitch          5.0
+set m7_width          0.640
+set m7_pitch          4.0
 set m6_width          0.288
 set m6_pitch          5.4
 set macro_m6_pitch    1.35
