@@ -109,8 +109,8 @@ two-lane plan say in their fix how that build meets them.
        net. The first grid still dropped 9.5 % on VDD in the band's
        north-east (run r04), so M8 pairs now run every 6 um under every
        pad and through the strip below the keep-out, five M9 pairs run
-       between the pad columns and M7 is doubled.
-     - sign-off runs r04 and r05, ir check (map per rail, worst instance
+       between the pad columns and M7 is twice as dense.
+     - sign-off runs r04, r05 and r06, ir check (map per rail, worst instance
        beside the keep-out)
    * - 11
      - ``window_cycles`` from final beats jittered by up to 255 cycles, and

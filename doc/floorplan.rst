@@ -312,7 +312,7 @@ M9     vertical    five VDD and VSS pairs, 1.8 um, in    5.6 um a pair
                    each gap between the pad columns,
                    1 um clear of the pads
 M8     horizontal  VDD and VSS pairs, 2.0 um             6 um a pair
-M7     vertical    0.8 um                                5 um
+M7     vertical    0.64 um, the widest M7 allows          4 um
 M6     horizontal  0.288 um, and denser over the         5.4 um, 1.35 um over
                    register files                        the register files
 M5     vertical    0.504 um over the macros, 0.12 um     2.7 um over macros,
@@ -335,7 +335,8 @@ The first grid (M9 one 1.6 um pair every 50 um, M8 1.6 um every 25 um, M7
 0.544 um every 10 um) dropped 9.5 % on VDD and 7.3 % on VSS in run r04. The
 resistance sat in the single M8 strap under each pad with one thin M9 strap
 beside it, and in M7 carrying the current 60 um up into the band from the
-VDD row at y = 125. Denser M5 made no difference. M7 power now takes about a
+VDD row at y = 125. Denser M5 made no difference. M7 is 0.64 um every 4 um,
+because M7 may be no wider than 0.64 um. M7 power now takes about a
 third of the layer, against a tenth before.
 
 Only the M8 and M9 straps cross the keep-out, and they have no via to M7
