@@ -14,4 +14,6 @@ r01    e5a8466   synthesis   n/a     n/a    n/a                 n/a       n/a  6
 r02    f56e0df   final       +13.8   0      +4.8                80        0    38,227           First full flow with one lane
 r03    f56e0df   sign-off    +17.9   0      +4.6, shift -78.6   n/a       522  38,227           First whole sign-off run
 r04    e5d3573   sign-off    +13.6   0      +5.0, shift +5.0    n/a       0    38,139           Sign-off after the shift, port and DRC fixes
+r05    1469069   sign-off    +12.6   0      +5.2                n/a       138  38,139           Grid strengthened from the pads down
+r06    ad02fdc   sign-off    +14.8   0      +5.2                n/a       0    38,135           Grid within the layer rules
 =====  ========  ==========  ======  =====  ==================  ========  ===  ===============  =============================================
