@@ -57,7 +57,7 @@ for library in "${libraries[@]}"; do
     lib_flags+=(--lib "$library")
 done
 read -ra rtl_files <<< "$RTL_FILES"
-"${GATESYN:-gatesyn}" ref --top "$DESIGN" -G "LANES=$LANES" "${lib_flags[@]}" \
+"${GATESYN:-gatesyn}" ref --top "$DESIGN" -D "ULRX_LANES=$LANES" "${lib_flags[@]}" \
     --remove-port "$scan_outputs" --threads "$threads" \
     --findings inputs/reference.findings -o inputs/reference.v "${rtl_files[@]}" > reference.log 2>&1 || {
     tail -20 reference.log

@@ -48,7 +48,7 @@ if {$by_unit} {
   set_keep_hierarchy -all -across
 }
 
-read_rtl -top $top -parameter LANES=$::env(LANES) {*}$rtl_files
+read_rtl -top $top -define ULRX_LANES=$::env(LANES) {*}$rtl_files
 
 # Keep the clock gates and synchronizer cells that the wrappers place
 set placed_cells [get_cells -hierarchical -quiet -filter {ref_name =~ ICG* || ref_name =~ DFFASRHQN*}]
