@@ -1,6 +1,14 @@
 // Micrometer-ULRX top level
+
+// Lanes of the build, 1 or 2
+// The build sets the count by this define, because a testbench may not
+// override the top's parameters.
+`ifndef ULRX_LANES
+`define ULRX_LANES 1
+`endif
+
 module ulrx #(
-    parameter LANES = 1
+    parameter LANES = `ULRX_LANES
 ) (
     input          rx_clk,
     input          rx_rst_n,

@@ -53,7 +53,7 @@ module ulrx_tb;
   );
 
   // Lanes of the block as the specification sets them; carriers 0 to 4 x lanes - 1 are served
-  int lanes = 1;
+  int lanes = `ULRX_LANES;
 
   ulrx_model model;
   random_source rng;
