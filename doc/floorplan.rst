@@ -1,25 +1,38 @@
 Micrometer-ULRX floorplan, clocking and power
 =============================================
 
-The block is one flat ASAP7 layout, built with ``LANES`` = 1. Its eight
-history banks stand in one row along the south edge of the core, with a
-channel between the two banks of each carrier. The band above the row holds
-the ingress logic at its west end, the configuration store and the scheduler
-west of the middle, and the lane's five SRAMs east of the middle, with the
-lane's logic on both sides of them. The crossbar joins the bank outputs in
-the channels, and the lane's capture register stands in channel 2, just east
-of the middle. The egress logic sits below the keep-out at the north-east
-corner, so samples flow from west to east. The power grid is drawn from the
+Both builds are flat ASAP7 layouts drawn by one floorplan script, which
+takes the number of carriers from the banks in the netlist. The released
+build ``ulrx`` (``LANES`` = 1) has its eight history banks in one row along
+the south edge of the core, with a channel between the two banks of each
+carrier. The band above the row holds the ingress logic at its west end, the
+configuration store and the scheduler west of the middle, and the lane's five
+SRAMs east of the middle, with the lane's logic on both sides of them. The
+crossbar joins the bank outputs in the channels, and the lane's capture
+register stands in channel 2, just east of the middle. The egress logic sits
+below the keep-out at the north-east corner, so samples flow from west to
+east.
+
+The two-lane build ``ulrx_dual`` (``LANES`` = 2) has two rows of eight
+banks, carriers 0 to 3 along the north edge and 4 to 7 along the south edge,
+and the crossbar converges on the capture registers at the middle of the
+band between them. Each lane's five SRAMs stand in a row in stage order east
+of the bank rows, lane 0 along the south edge and lane 1 in the band above
+it, and the egress logic shares the region below the keep-out with the
+lanes' later stages. In both builds the power grid is drawn from the
 package's bump map on M9 down to the cell rails.
 
-Every figure names the run that gave it (records in "Runs"): run r07 for the
-layout, its flow and its sign-off run, and runs r04 and r06 for power and IR
-drop. SS is the kit's 0.63 V, 100 C corner and FF its 0.77 V, 0 C corner.
-Timing includes 5 % OCV and 10 % on the SRAMs, whose views are typical only,
-so figures that rest on an SRAM's timing or power are estimates and are
-marked as such. Positions are given in um from the core's lower-left corner,
-and bumps from the die's. The core starts 1.08 um inside the die on every
-side.
+Every figure of ``ulrx`` names the run that gave it (records in "Runs"):
+run r07 for the layout, its flow and its sign-off run, and runs r04 and r06
+for power and IR drop. ``ulrx_dual`` has no layout yet. Its outline, macro
+positions and bump map are derived below from its first synthesis by the
+rules of the floorplan and grid scripts, and they stand until its first
+layout measures them. SS is the kit's 0.63 V, 100 C corner and FF its
+0.77 V, 0 C corner. Timing includes 5 % OCV and 10 % on the SRAMs, whose
+views are typical only, so figures that rest on an SRAM's timing or power are
+estimates and are marked as such. Positions are given in um from the core's
+lower-left corner, and bumps from the die's. The core starts 1.08 um inside
+the die on every side.
 
 Outline
 -------
@@ -27,12 +40,12 @@ Outline
 The floorplan step sizes the core from the synthesized netlist, with every
 flop counted at the size of the scan flop that replaces it. Utilization
 counts cells and macros over the core less the part of the keep-out that lies
-in it (78.92 x 78.92 um), and the outline is 2:1. In run r07 the 63 % target
-asks for a 362.3 x 181.2 um core. The die of that core would be 183.4 um
-high, and the fourth bump row needs 185 um, because its pads reach y = 185 on
-the die. The core is therefore held at the 182.84 um that keeps the row,
-rounded up to whole rows, and the width follows at 2:1. The outline was
-fixed at RTL freeze:
+in it (78.92 x 78.92 um), and the outline is 2:1. For ``ulrx`` in run r07 the
+63 % target asks for a 362.3 x 181.2 um core. The die of that core would be
+183.4 um high, and the fourth bump row needs 185 um, because its pads reach y
+= 185 on the die. The core is therefore held at the 182.84 um that keeps the
+row, rounded up to whole rows, and the width follows at 2:1. The outline of
+``ulrx`` was fixed at RTL freeze:
 
 ===========================  ===================  ==========
 Item                         Size (um)            Area (um2)
@@ -66,17 +79,54 @@ row. At this outline 63 % would take 12,970 um2 of cells, 115 um2 more than
 the layout holds (0.63 x 60,714.5 um2 less the SRAMs), and a smaller core
 would lose the row.
 
+The same rules give the outline of ``ulrx_dual`` from its first synthesis
+(133,134 cells, 35,030 registers). Synthesis reports 70,783.4 um2 of cells
+and macros with the macros at their Liberty areas (49,763.2 um2), whereas the
+floorplan step counts them at their LEF sizes. The step asks for the core
+area as cells and macros over 0.63 plus the whole 80 x 80 um keep-out.
+
+=========================  =======================================  ==================
+Item                       Derivation                               Value
+=========================  =======================================  ==================
+cells                      70,783.4 - 49,763.2 um2                  21,020.2 um2
+flops at scan size         35,030 x 0.0729 um2 (SDFHx1 over         + 2,553.7 um2
+                           DFFHQNx1, 1.35 and 1.08 um wide)
+macros                     16 x 2,793.0 + 2 x 2,936.0 um2           50,560.1 um2
+cells and macros                                                    74,133.9 um2
+area asked for             74,133.9 / 0.63 + 80 x 80 um2            124,072.9 um2
+core at 2:1                width sqrt(2 x 124,072.9)                498.14 x 249.07 um
+floors                     4 x 86.5 + 122.5 + 16 wide,              484.5 x 235 um
+                           2 x 84 + 67 high
+core on sites and rows     rounded up to 0.054 and 0.27 um          498.15 x 249.21 um
+die                        core + 2 x 1.08 um                       500.31 x 251.37 um
+keep-out within the core   78.92 x 78.92 um                         6,228.4 um2
+utilization                74,133.9 / (124,144.0 - 6,228.4)         62.9 %
+=========================  =======================================  ==================
+
+A lane's macros take 2,936.0 um2: 1,404.5 for the 256x128, 702.2 for the
+256x64, 361.2 for the 128x64 and 2 x 234.1 for the register files. The
+width floor is four bank pairs, a lane row of 122.5 um (four stage gaps,
+three 16.72 um SRAMs and a register file) and a stage gap, and the height
+floor two bank rows and the 67 um band. The area sets both sides. The die height
+keeps five bump rows, whose pads reach y = 235 um, and a sixth row would need
+285 um. Utilization falls 0.1 points short of 63 % because the step counts
+the whole keep-out while 78.92 x 78.92 um of it lies in the core, and because
+the sides are rounded up. The band between the rows is
+249.21 - 2 x 84 = 81.21 um high. These figures rest on the first synthesis,
+and the first layout of ``ulrx_dual`` replaces them with its own.
+
 Macro placement
 ---------------
 
 Carrier c owns banks ``u_bank_c<c>_p0`` and ``u_bank_c<c>_p1``, which hold
 its even and odd words. The two face each other across a 20 um channel, so a
-lane reading consecutive words stays in one channel. The pairs stand back to
-back at an 86.5 um pitch from x = 9.84, so the 346 um row is centred on the
-core and its middle lies at x = 182.84, the west edge of ``u_bank_c2_p0``.
-The kit's macros have every pin on the west edge, with the read outputs on
-the lower 37 um. R180 on the west bank of a pair and MX on the east bank
-turn the pin edge toward the channel and the outputs up toward the band.
+lane reading consecutive words stays in one channel. The kit's macros have
+every pin on the west edge, with the read outputs on the lower 37 um. In a
+row along the south edge, R180 on the west bank of a pair and MX on the east
+bank turn the pin edge toward the channel and the outputs up toward the
+band. In ``ulrx`` the pairs stand back to back at an 86.5 um pitch from
+x = 9.84, so the 346 um row is centred on the core and its middle lies at
+x = 182.84, the west edge of ``u_bank_c2_p0``.
 
 Every macro is placed with its M4 signal pins on the M4 tracks (0.048 um
 pitch). A mirrored copy has its pins at the far side of its height, so the
@@ -94,16 +144,17 @@ Carrier   Bank p0 (R180)    Bank p1 (MX)      Channel (x, um)
 3         x = 269.34        x = 322.59        302.59 to 322.59
 ========  ================  ================  ==================
 
-Every bank stands at y = 0 and is 84 um high, so the band runs from y = 84
-to the north edge, 99.06 um high. The keep-out starts at x = 286.77 and
-y = 104.14. The strip between the bank row and the keep-out (x 286.77 to
-365.69, y 84 to 104.14) holds the egress logic beside the east pins. The
-9.84 um at each end of the row are too narrow for cells and are blocked.
+Every bank of ``ulrx`` stands at y = 0 and is 84 um high, so the band runs
+from y = 84 to the north edge, 99.06 um high. The keep-out starts at x =
+286.77 and y = 104.14. The strip between the bank row and the keep-out (x
+286.77 to 365.69, y 84 to 104.14) holds the egress logic beside the east
+pins. The 9.84 um at each end of the row are too narrow for cells and are
+blocked.
 
 Each FFT stage sits beside its own delay line, because its read and write
-loop runs every cycle. The lane SRAMs stand in three columns against the
-north edge, all in R0 with their pin edges west, and every pin edge faces
-16 um of cells for its stage.
+loop runs every cycle. In ``ulrx`` the lane SRAMs stand in three columns
+against the north edge, all in R0 with their pin edges west, and every pin
+edge faces 16 um of cells for its stage.
 
 ======================  ====================
 Delay line              Position (x, y)
@@ -118,6 +169,45 @@ The stage-1 SRAM stands 1 um west of the keep-out. The columns leave the
 band's lower 15 um or more free of macros, for the wires that run east to
 channel 3 and the strip. Only the sample stream (32 bits, exponent and
 valid) travels from the funnel to stage 1.
+
+In ``ulrx_dual`` the two rows start at the core's west edge and end at
+x = 346, 73.2 um short of the keep-out, which starts at x = 419.23 and
+y = 170.29. Column j holds carrier j in the north row and carrier j + 4 in
+the south row. North banks stand at y = 165.21 in MY (p0) and R0 (p1), and
+south banks at y = 0 in R180 and MX, so every pin edge faces its channel and
+every read output faces the band. The positions below are those that the
+script computes, before each macro moves onto its M4 tracks (less than
+0.05 um).
+
+========  ==========  =============  =============  ==================
+Column    Carriers    Bank p0 (x)    Bank p1 (x)    Channel (x, um)
+========  ==========  =============  =============  ==================
+0         0 and 4     0              53.25          33.25 to 53.25
+1         1 and 5     86.5           139.75         119.75 to 139.75
+2         2 and 6     173.0          226.25         206.25 to 226.25
+3         3 and 7     259.5          312.75         292.75 to 312.75
+========  ==========  =============  =============  ==================
+
+=====================  ====================  ====================
+Delay line             Lane 0 (x, y)         Lane 1 (x, y)
+=====================  ====================  ====================
+stage 1, 256x128       (362.00, 0)           (362.00, 100.00)
+stage 2, 256x64        (394.72, 0)           (394.72, 100.00)
+stage 3, 128x64        (427.44, 0)           (427.44, 100.00)
+stage 4, 64x64 RF      (460.16, 0)           (460.16, 100.00)
+stage 5, 64x64 RF      (460.16, 28.54)       (460.16, 128.54)
+=====================  ====================  ====================
+
+All ten stand in R0 with their pin edges west, toward the stream that comes
+from the capture registers, and every pin edge faces 16 um of cells for its
+stage. The register files share the last column of their row. Lane 0's row
+continues the south bank row along the south edge, and lane 1's stands 16 um
+above the band's lower edge. Lane 1's stage-1 SRAM is 84 um high, more than
+the 70.3 um under the keep-out, and its row puts it and stage 2 west of the
+keep-out's edge. Stages 3 to 5 of both lanes stand below the keep-out. The
+sample stream crosses about 180 um from the capture registers at the middle
+(x = 173) to stage 1, and each stage hands its samples about 33 um east to
+the next.
 
 The flow sets no region fence, so the placer spreads the units over the band
 and into the channels. ``scripts/region_density.tcl`` measures how full each
@@ -181,25 +271,32 @@ blocked too.
    :header-rows: 1
 
    * - Pins
-     - Edge
      - Count
+     - Edge in ``ulrx``
+     - Edge in ``ulrx_dual``
    * - ``s_axis_*``, ``rx_clk``, ``rx_rst_n``
-     - west, within the band
      - 78
+     - west, within the band
+     - west, within the band (y 86 to 163.2)
    * - ``bin_*``
-     - east, below the keep-out and beside the bank row (y 2 to 102)
      - 165
+     - east, below the keep-out and beside the bank row (y 2 to 102)
+     - east, beside the band below the keep-out (y 86 to 168.3)
    * - ``core_clk``, ``core_rst_n``, ``test_mode``, ``test_scan_en``, ``test_bist_*``
-     - south, in channel 2
      - 12
+     - south, in channel 2
+     - south, in channel 2
    * - ``test_scan_in``, ``test_scan_out``
-     - south, chains 0 to 15 in channel 1 and 16 to 31 in channel 2
      - 64
+     - south, chains 0 to 15 in channel 1 and 16 to 31 in channel 2
+     - south, chains 0 to 15 in channel 1 and 16 to 31 in channel 3
 
-The strip below the keep-out is too short for all the ``bin_*`` pins. In run
-r07, 136 of them stand beside the strip and 29 beside the bank row's east end
-(y 72.9 to 84), whose wires rise to the strip on M3, M5 and M7 through the
-9.84 um gap at the row's east end.
+In ``ulrx`` the strip below the keep-out is too short for all the ``bin_*``
+pins. In run r07, 136 of them stand beside the strip and 29 beside the bank
+row's east end (y 72.9 to 84), whose wires rise to the strip on M3, M5 and M7
+through the 9.84 um gap at the row's east end. In ``ulrx_dual`` the east edge
+beside the band below the keep-out is 82 um long, against the 30 um that the
+165 pins take in run r12.
 
 Channels and tracks
 -------------------
@@ -247,6 +344,13 @@ Global routing in run r07 left 54 gcell edges one track over their adjusted
 capacity, each with free tracks beside it. All but one lie in the bank row,
 where M6 is the only horizontal layer. Detailed routing ended with no
 violation.
+
+In ``ulrx_dual`` every channel carries the first level of both lanes' trees,
+512 nets up into the band, and each half of the array brings 512 crossbar
+nets to the middle, 256 a lane. The south row's channels 1 and 3 also carry
+the scan pins, and channel 2 the clock, reset and test pins. These counts
+follow from the RTL and the pin placement. The routed counts wait for the
+first layout of ``ulrx_dual``.
 
 One-cycle history read
 ----------------------
@@ -304,14 +408,26 @@ capture register therefore starts at the select register
 r07 (97.8 ps in the session), less than any read from a bank. That path
 crosses no SRAM.
 
+The budget holds for ``ulrx_dual`` too, but its read crosses one more level
+over a longer route. The north and south pairs of a column join in the band,
+the end columns' channels lie 120 to 140 um from the capture registers at
+x = 173, and a row's read outputs lie 40 to 80 um from the middle of the
+band. In ``ulrx`` the worst read took 283.8 ps of the 385 ps over 84 um of
+wire, which leaves about 100 ps for the added level and wire. Every bank
+output in ``ulrx_dual`` also drives the first level of both lanes' trees,
+and each lane's selects reach as far. Time the reads and the selects into
+both capture registers of its first placed layout in a static timing session
+as above, because the sign-off path report may show no read from a bank.
+
 SRAM clock advance
 ------------------
 
 Every SRAM input needs 50 ps of hold at every corner, by the typical view.
-Hold buffers would take about three cells for each of some 2,600 macro
-inputs at FF. The SRAM clock pins are therefore clocked ahead of the
-registers that drive them by an advance A. The hold check at an SRAM input
-driven from a register beside it, with OCV over the whole clock path, is:
+Hold buffers would take about three cells for each of some 2,600 macro inputs
+of ``ulrx`` at FF, and twice as many in ``ulrx_dual``. The SRAM clock pins
+are therefore clocked ahead of the registers that drive them by an advance A.
+The hold check at an SRAM input driven from a register beside it, with OCV
+over the whole clock path, is:
 
     0.95 (clock to output + wire) >= 50 + 8 + clock OCV - A
 
@@ -360,19 +476,20 @@ the advance gains that read nothing.
 Clock structure
 ---------------
 
-``core_clk`` enters on the south edge in channel 2, at x = 232.36. The tree
-builder makes both clock trees from LVT buffers (BUFx4 to BUFx12f), with
-wires estimated on M5 and a skew bound of 30 ps. Before the trees are built,
-the 15 SRAM clock pins (one on each SRAM and a read and a write clock on
-each register file) are taken off their clock net, so that the builder
-neither balances them with the registers nor builds them a tree of their
-own. Once the tree stands, each SRAM clock pin gets a BUFx6f of its own, fed
-from the tree net two buffer levels above the register leaf nearest the pin
-(``sram_clock_levels`` = 2 in the flow settings). The buffer stands on the
-nearest upright M5 supply strap within 12 um of the macro's pin edge,
-because 2 um from the pin, at the end of a row whose rails are fed from one
-side only, it was the worst drop of both rails (run r09). The 125 clock
-gates of the netlist sit inside the tree.
+``core_clk`` enters on the south edge in channel 2, at x = 232.36 in
+``ulrx``. The tree builder makes both clock trees from LVT buffers (BUFx4 to
+BUFx12f), with wires estimated on M5 and a skew bound of 30 ps. Before the
+trees are built, the SRAM clock pins (one on each SRAM and a read and a write
+clock on each register file, 15 in ``ulrx`` and 30 in ``ulrx_dual``) are
+taken off their clock net, so that the builder neither balances them with the
+registers nor builds them a tree of their own. Once the tree stands, each
+SRAM clock pin gets a BUFx6f of its own, fed from the tree net two buffer
+levels above the register leaf nearest the pin (``sram_clock_levels`` = 2 in
+the flow settings). The buffer stands on the nearest upright M5 supply strap
+within 12 um of the macro's pin edge, because 2 um from the pin, at the end
+of a row whose rails are fed from one side only, it was the worst drop of
+both rails (run r09). The clock gates of the netlist (125 in ``ulrx``, 339 at
+the first synthesis of ``ulrx_dual``) sit inside the tree.
 
 The layout figures of the final layout (run r12) give the trees below. The
 figures are the same in the functional and the shift mode, because every
@@ -421,14 +538,31 @@ storage and its write side). The layout figures of run r12 find 17,910
 registers on the ``core_clk`` tree and 1,291 on the ``rx_clk`` tree, which
 together are the block's 19,201 registers.
 
+``ulrx_dual`` uses the same tree steps and settings, with ``core_clk`` in
+channel 2 of the south row and ``rx_clk`` on the west edge within the band.
+Its first synthesis has 35,030 registers, so the ``core_clk`` tree drives
+about 33,700 once the ``rx_clk`` domain's 1,300 or so are set apart, nearly
+twice the 17,910 of ``ulrx``. All 30 SRAM clock pins hang two buffer levels
+ahead of the nearest register leaf, each buffer on the nearest M5 strap
+beside its macro, as in ``ulrx``. The advance window of the previous section
+takes an insertion delay of 280 ps at SS and 160 ps at FF. A deeper tree
+raises the clock OCV term and with it the least advance, so work the window
+out again from the insertion delay of its first layout.
+
 Scan
 ----
 
 There are 32 chains. Chain 0 holds the ``rx_clk`` flops and chains 1 to 31
 the ``core_clk`` flops, so no chain crosses a domain. The chains are stitched
 by placement after a first global placement. Their pins are split between
-channels 1 and 2 on the south edge. In run r07 chain 0 holds 1,284 flops and
-each other chain 551 or 552, so chain 0 sets the shift length. The 16
+channels 1 and 2 on the south edge in ``ulrx``, and between channels 1 and 3
+of the south row in ``ulrx_dual``. In run r07 chain 0 holds 1,284 flops and
+each other chain 551 or 552, so chain 0 sets the shift length. In
+``ulrx_dual`` the ``core_clk`` chains hold about 33,700 / 31 = 1,090 flops
+each by the synthesis count, so chain 0 still sets it. Every scan input feeds its chain
+through a kept HB2xp67 delay cell after its port buffer, in both builds,
+because a chain head on a late branch of the tree missed hold in shift when
+the scan input's budget counts from the mean clock arrival (run r08). The 16
 synchronizer stages stay off the chains. ``test_scan_en`` gets a buffer tree
 of its own, at most 24 loads a buffer, which in run r07 has 1,092 buffers in
 three levels.
@@ -441,7 +575,8 @@ from (25, 25) um from the die's lower-left corner, in rows that alternate VDD
 and VSS, the first row VDD. Each bump lands on a slotted pad that fills a 20
 um square with seven upright M9 stripes, 2 um wide and 1 um apart, because M9
 may be at most 2 um wide. The stripes are the supply pins. A bump whose pad
-would reach into the keep-out or off the die is absent.
+would reach into the keep-out or off the die is absent. On the die of
+``ulrx`` the bumps are:
 
 =======  ======  ==========================================  =========
 Row      Net     Columns (x, um)                             Bumps
@@ -458,6 +593,26 @@ keeps VSS from the bump at (325, 75) just below it, but draws VDD from
 (325, 25) and, through the M9 straps that cross the keep-out, from
 (275, 125), each about 60 um away.
 
+The die of ``ulrx_dual`` (500.31 x 251.37 um, from its first synthesis)
+holds five rows of ten columns, and its keep-out starts at x = 420.31 and
+y = 171.37 on the die:
+
+=======  ======  ==============================================  =========
+Row      Net     Columns (x, um)                                 Bumps
+=======  ======  ==============================================  =========
+y = 25   VDD     25, 75, ..., 475                                10
+y = 75   VSS     25, 75, ..., 475                                10
+y = 125  VDD     25, 75, ..., 475                                10
+y = 175  VSS     25 to 375, (425, 175) and (475, 175) absent     8
+y = 225  VDD     25 to 375, (425, 225) and (475, 225) absent     8
+=======  ======  ==============================================  =========
+
+That gives 28 VDD and 18 VSS bumps. Below the keep-out the region keeps its
+VDD bumps at y = 25 and 125, but its only VSS bumps are those at y = 75,
+whose pads end about 86 um below the keep-out's lower edge. The upper part of
+the region draws VSS from them and, along M8, from the pad at (375, 175) west
+of the keep-out.
+
 Power grid
 ----------
 
@@ -470,9 +625,9 @@ values before any drop analysis.
 =====  ==========  ====================================  =====================
 Layer  Direction   Straps                                Pitch
 =====  ==========  ====================================  =====================
-M9     vertical    five VDD straps and one VSS strap,    5.6 um between
-                   1.8 um, in each gap between the pad   straps
-                   columns, 1 um clear of the pads
+M9     vertical    five VDD and VSS pairs, 1.8 um, in    5.6 um between
+                   each gap between the pad columns,     pairs
+                   1 um clear of the pads
 M8     horizontal  VDD and VSS pairs, 2.0 um             6 um a pair
 M7     vertical    0.64 um, the widest M7 allows          4 um
 M6     horizontal  0.288 um, and denser over the         5.4 um, 1.35 um over
@@ -483,19 +638,21 @@ M2/M1  rails       0.018 um on every cell row            0.27 um
 =====  ==========  ====================================  =====================
 
 Each pad stripe lands on several M8 straps of its own net, so the current
-leaves the pad over its whole width, and the M9 straps between the pad columns
-carry it along the die. The grid script asks for five VDD and VSS pairs in
-each gap, but the grid generator keeps the VSS strap of the first pair only,
-so M9 carries 35 VDD and 7 VSS straps (read from the DEF of run r07). VSS
-draws its current mostly through the dense M8 pairs, and its drop stays below
-that of VDD. Giving each M9 strap its net in a call of its own left a VSS pad
-near the keep-out with no M8 strap under it, so that change was not kept. The SRAMs connect through their M4 supply pins to the
-M5 straps, which are wider and denser over the banks and delay lines because
-no signal needs M5 there. The register files get their own denser M6 and a
+leaves the pad over its whole width, and the M9 straps between the pad
+columns carry it along the die. The grid generator drops a strap that
+stands near a strap of the other net from an earlier call, so the script
+lays the five pairs of each gap in one call and stops unless every pair
+stands whole. In the layouts of runs r07 to r12, laid a pair a call, the
+generator kept only the VSS strap of the first pair in each gap, and M9
+carried 35 VDD and 7 VSS straps (read from the DEF of run r07). VSS drew its
+current mostly through the dense M8 pairs there, and its drop stayed below
+that of VDD. The SRAMs connect through their M4 supply pins to the M5
+straps, which are wider and denser over the banks and delay lines because no
+signal needs M5 there. The register files get their own denser M6 and a
 connection from M6 to M7, because their 2 mW each (the specification's
-estimate) enter through a narrow footprint. In the channels and the band M5 is
-narrow, to leave its tracks to the crossbar. The via arrays between M6 and M7
-and between M8 and M9 are given a cut pitch of their own, because the grid
+estimate) enter through a narrow footprint. In the channels and the band M5
+is narrow, to leave its tracks to the crossbar. The via arrays between M6 and
+M7 and between M8 and M9 are given a cut pitch of their own, because the grid
 generator's default via spacing between M6 and M7 breaks the deck's rule for
 V6.
 
@@ -504,12 +661,29 @@ The first grid (M9 one 1.6 um pair every 50 um, M8 1.6 um every 25 um, M7
 resistance sat in the single M8 strap under each pad with one thin M9 strap
 beside it, and in M7 carrying the current 60 um up into the band from the
 VDD row at y = 125. Denser M5 made no difference. M7 is 0.64 um every 4 um,
-because M7 may be no wider than 0.64 um. M7 power now takes about a
-third of the layer, against a tenth before.
+because M7 may be no wider than 0.64 um. M7 power takes about a third of
+the layer, against a tenth in the first grid.
 
 Only the M8 and M9 straps cross the keep-out, and they have no via to M7
-there. The dense M8 pairs also run through the strip below the keep-out, so
-no added strap is needed there.
+there. In ``ulrx`` the dense M8 pairs also run through the strip below the
+keep-out, so no added strap is needed there.
+
+``ulrx_dual`` takes the same grid script. By its rules M9 carries five VDD
+and five VSS straps in each of the nine gaps that hold a whole set, 45 of
+each net. The M8 pairs repeat every 6 um, so one VSS strap runs
+along the keep-out's lower edge under the VSS pad at (375, 175) and on to the
+east edge, where it meets the M9 VSS straps that cross the keep-out. It
+carries VSS to the top of the region below the keep-out, and the script draws
+no separate strap for it.
+
+The worst drops of ``ulrx`` lie at the lane's register files, and in
+``ulrx_dual`` both lanes' register files stand below the keep-out (die x
+461.2 to 469.6), where both get the denser M6. Lane 0's lie partly under the
+VDD pad at (475, 25) and 7 um below the VSS pad at (475, 75). Lane 1's lie
+partly under the VDD pad at (475, 125), but the VSS pads at (425, 175) and
+(475, 175) are absent, so they draw VSS from the pad at (475, 75), 16 to
+73 um below them, and along M8 from (375, 175). Look there first in the
+drop maps of its first layout.
 
 IR budget
 ---------
@@ -517,7 +691,8 @@ IR budget
 The requirement allows a static drop of 3 % per rail at 1.25 times the
 workload's power. Static drop scales with current, so the bar at the
 workload's own power is 2.4 %, which the sign-off limits hold. The workload
-is the testbench's sustained run (``+test=workload``), at SS.
+is the testbench's sustained run (``+test=workload``), at SS. The table
+gives ``ulrx``.
 
 =================================================  ===============  ===============
 Figure                                             VDD              VSS
@@ -544,3 +719,8 @@ Runs r06 to r08 read the worst drop at the SRAM clock buffers, up to
 2.38 % on VDD in run r08. Standing those buffers on the grid's M5 straps
 (run r09) gave the margin above. The decoupling cells draw no static current
 in the kit's views, so they change neither figure.
+
+For ``ulrx_dual`` the specification's per-macro estimates give
+16 x 3 + 2 x (4 + 3 + 2 + 2 + 2) = 74 mW of SRAM power, twice that of
+``ulrx``, on 28 VDD and 18 VSS bumps. The same limit of 2.4 % at the
+workload's power applies. Its workload power and drops have not been run.

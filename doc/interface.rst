@@ -8,6 +8,11 @@ acknowledges and drop reports leave on a 128-bit valid/ready stream in the
 numeric scheme that turns samples into bins is given in the specification
 (section "Numeric scheme").
 
+The released build ``ulrx`` (``LANES`` = 1) and the two-lane build
+``ulrx_dual`` (``LANES`` = 2) have the same ports. They differ in the
+carriers they serve (section "Ingress beats") and in the sizes that follow
+from that, which this page gives for both.
+
 Ports
 -----
 
@@ -74,9 +79,10 @@ which is the first sample of its cyclic prefix. Symbol 0 of a slot has a
 176-sample cyclic prefix and every other symbol 144 samples, so a symbol is
 2,224 or 2,192 samples. ``s_axis_tlast`` is ignored on sample beats.
 
-With ``LANES`` = 1 the block serves carriers 0 to 3. Sample beats of carriers
-4 to 7 are then accepted and discarded, and configuration packets for them
-are refused.
+``ulrx`` serves carriers 0 to 3. It accepts and discards sample beats of
+carriers 4 to 7 and refuses configuration packets for them. ``ulrx_dual``
+serves carriers 0 to 7, so every carrier number is served and no beat or
+packet is turned away for its carrier.
 
 Configuration packets
 ---------------------
@@ -116,12 +122,12 @@ steps       group g phase-ramp step in bits [16g+15:16g], unsigned,
 ==========  =========================================================
 
 A packet is refused, and changes nothing, when a reserved bit is set, an
-offset lies outside -512 to +511, its carrier is not served, or its length
-disagrees with its header (``s_axis_tlast`` early or late). A beat with
-``first`` set in the middle of a packet refuses the open packet and starts a
-new one. Configuration beats that arrive while no packet is open and that do
-not have ``first`` set are discarded without an acknowledge, which is what
-happens to the rest of a packet cut by a reset.
+offset lies outside -512 to +511, its carrier is not served (``ulrx``
+only), or its length disagrees with its header (``s_axis_tlast`` early or
+late). A beat with ``first`` set in the middle of a packet refuses the open
+packet and starts a new one. Configuration beats that arrive while no packet
+is open and that do not have ``first`` set are discarded without an
+acknowledge, which is what happens to the rest of a packet cut by a reset.
 
 An accepted packet changes the carrier's pending configuration. The pending
 configuration applies from the carrier's next start of symbol, that is from
@@ -201,7 +207,10 @@ kept bins are sent. Every window sends exactly one final beat, when FFT
 output position 2,047 passes the selector. The final beat carries the
 window's last kept bins, or no bin at all when they have already left. Two
 windows on one lane that follow each other without backpressure therefore
-send their final beats exactly 2,048 cycles apart.
+leave the lane with their final beats exactly 2,048 cycles apart. At the port
+a final beat can be later by the cycles it waited at the egress behind
+reports, and in ``ulrx_dual`` behind beats of the other lane. A lane whose
+two-beat queue at the egress is full stalls as it does under backpressure.
 
 An acknowledge beat has ``ack`` set, ``final``, ``valid0``, ``valid1``,
 ``index0`` and ``index1`` clear, and ``carrier`` set. Its ``bin_data`` holds:
@@ -225,17 +234,17 @@ beat is refused with kind 2, and a packet with several faults gets the kind
 of the first one in beat order.
 
 Acknowledges and drop reports wait for egress in one report queue of 16
-entries for each served carrier (64 with ``LANES`` = 1). A drop report is
-queued only while fewer than 3 entries for each served carrier wait (12 with
-``LANES`` = 1). Otherwise the drop is still counted in ``drops`` and its
+entries for each served carrier (64 in ``ulrx``, 128 in ``ulrx_dual``). A
+drop report is queued only while fewer than 3 entries for each served carrier
+wait (12 or 24). Otherwise the drop is still counted in ``drops`` and its
 report is lost.
 
-You may have up to 12 configuration packets for each served carrier (48 with
-``LANES`` = 1) whose acknowledge beat has not yet been transferred on egress.
-Packets of any carrier count, refused and cut ones included, but not a packet
-abandoned by a reset, which gets no acknowledge. Within this bound the block
-never holds a configuration beat, so acknowledges cannot stop sample beats
-however long ``bin_ready`` stays low. Beyond it, a configuration beat may be
+You may have up to 12 configuration packets for each served carrier (48 in
+``ulrx``, 96 in ``ulrx_dual``) whose acknowledge beat has not yet been
+transferred on egress. Packets of any carrier count, refused and cut ones
+included, but not a packet abandoned by a reset, which gets no acknowledge.
+Within this bound the block never holds a configuration beat, so
+acknowledges cannot stop sample beats however long ``bin_ready`` stays low. Beyond it, a configuration beat may be
 held until acknowledges leave. It then waits at the head of the ingress FIFO,
 the FIFO fills and ``s_axis_tready`` stays low for every carrier until the
 beat is taken. No packet or acknowledge is lost.
@@ -243,20 +252,36 @@ beat is taken. No packet or acknowledge is lost.
 Ordering and contention
 -----------------------
 
-* The beats of one window leave in order, and windows of one lane leave in
-  issue order. Beats of the two lanes interleave in an order that is free.
+* The beats of one window leave in order, the final beat last. In ``ulrx``
+  windows leave one after another in issue order.
+* In ``ulrx_dual`` two windows on different lanes overlap in time, and
+  their beats interleave at the egress. While both lanes have a beat
+  waiting, the egress takes one from each in turn. Which lane takes a window
+  is not visible at the port, so the interleave of two windows is free, and
+  a window can end before one issued ahead of it. Sort the beats by
+  ``carrier``, ``symbol`` and ``group``.
 * Acknowledges and drop reports go ahead of bin beats that are waiting in
   the same cycle. Their order among themselves is the order of their
   causes.
 * A packet whose last beat is ahead of a start-of-symbol beat of its carrier
   in the stream applies at that start of symbol. Two packets before one
   start of symbol apply together, the later one's tables winning.
-* Both lanes may read one history bank. A window's first two words win over
-  streaming reads, streaming reads win over writes, and lane 0 wins over
-  lane 1 among equals. A lost arbitration never leaves a lane without a
-  sample.
-* The scheduler issues at most one window in a cycle. Two windows that
+* The history writer and the lanes share the history banks. A read of one of
+  a window's first two words wins over other reads, reads win over the
+  writer, and in ``ulrx_dual`` lane 0 wins over lane 1 between reads of the
+  same rank. A lost arbitration never leaves a streaming lane without a
+  sample, and the bins are the same whatever the order of the reads.
+* The scheduler issues at most one window in a cycle, so two windows that
   would start on one bank in the same cycle are issued one cycle apart.
+* In ``ulrx_dual`` two windows of one carrier issued to the two lanes in
+  consecutive cycles meet on one bank when the earlier window asks for its
+  second word in the cycle in which the later one asks for its first, and
+  both words lie in the same bank. Lane 0's read goes first and the other
+  lane's read follows in the next cycle. Both windows are sent whole with
+  their own samples. A streaming lane takes a waiting window 16 cycles
+  before its current window ends, so the lost read costs it no input cycle
+  and its final beats keep their spacing. An idle lane sends its window at
+  most one cycle later than it would alone.
 
 Resets
 ------
@@ -299,34 +324,30 @@ Memory test
 -----------
 
 A rising edge on ``test_bist_start`` (synchronized inside) starts a March
-C- test of every SRAM at the functional clock. The block is built with
-``LANES`` = 1 and has 13 SRAMs, which are the 8 history banks and the five
-delay-line memories of its lane. The block first stops issuing windows and
-lets the lanes and egress finish every window already issued, then tests the
-memories one at a time, and then restarts every carrier's stream.
-``test_bist_done`` and ``test_bist_fail`` fall at the start, and
-``test_bist_done`` rises at the end. ``test_bist_fail`` and
-``test_bist_fail_id`` then hold the result until the next start. A core reset
-clears all three, and they stay 0 until the next start.
+C- test of every SRAM at the functional clock: the history banks and the
+five delay-line memories of each lane, 13 SRAMs in ``ulrx`` and 26 in
+``ulrx_dual``. The block first stops issuing windows and lets the lanes and
+egress finish every window already issued, then tests the memories one at a
+time, and then restarts every carrier's stream. ``test_bist_done`` and
+``test_bist_fail`` fall at the start, and ``test_bist_done`` rises at the
+end. ``test_bist_fail`` and ``test_bist_fail_id`` then hold the result until
+the next start. A core reset clears all three, and they stay 0 until the
+next start.
 
 The history banks take the first 8 x ``LANES`` ids, each bank its own
 number (2 x carrier + word parity). The five memories of lane l follow at
-8 x ``LANES`` + 5 x l + s - 1, where s is the FFT stage of the delay line.
-With ``LANES`` = 1 the ids are:
+8 x ``LANES`` + 5 x l + s - 1, where s is the FFT stage of the delay line:
 
-============  ==========================================
-Memory id     Memory
-============  ==========================================
-0 to 7        history bank 2 x carrier + word parity
-8             stage-1 delay line (256x128)
-9             stage-2 delay line (256x64)
-10            stage-3 delay line (128x64)
-11            stage-4 delay line (register file)
-12            stage-5 delay line (register file)
-============  ==========================================
-
-With ``LANES`` = 2 the 16 banks take ids 0 to 15 and the two lanes' memories
-16 to 25.
+====================================  ==========  ==========================
+Memory                                ``ulrx``    ``ulrx_dual``
+====================================  ==========  ==========================
+history bank 2 x carrier + parity     0 to 7      0 to 15
+stage-1 delay line (256x128)          8           16 (lane 0), 21 (lane 1)
+stage-2 delay line (256x64)           9           17, 22
+stage-3 delay line (128x64)           10          18, 23
+stage-4 delay line (register file)    11          19, 24
+stage-5 delay line (register file)    12          20, 25
+====================================  ==========  ==========================
 
 Scan
 ----

@@ -1,24 +1,38 @@
 Micrometer-ULRX specification
 =============================
 
-Micrometer-ULRX turns the uplink sample streams of eight 40 MHz beam carriers
-(61.44 Msps, 30 kHz subcarriers) into frequency-domain bins for channel
-estimation. It keeps the last 4,096 samples of each carrier, cuts one
+Micrometer-ULRX turns the uplink sample streams of up to eight 40 MHz beam
+carriers (61.44 Msps, 30 kHz subcarriers) into frequency-domain bins for
+channel estimation. It keeps the last 4,096 samples of each carrier, cuts one
 2,048-sample window per (carrier, group) and symbol out of that history,
 transforms it in one of ``LANES`` FFT lanes, keeps the group's bins of the
 used band, removes the window's linear phase and sends the bins on egress.
 The ports, packet formats and reset behaviour are given in the interface
 specification. This page gives the numeric scheme and the units.
 
-Size
-----
+Builds
+------
 
-``LANES`` is 1. The first synthesis gave 117,937 cells with two lanes and
-63,853 with one, against the specification's 85,000, and one lane comes
-nearest (run record "First synthesis and the choice of LANES"). The block
-therefore serves carriers 0 to 3 with eight history banks and one lane, 13
-SRAMs in all. Every unit is written for ``LANES`` = 2 as well, with 16 banks
-and eight carriers.
+One RTL gives two builds. ``LANES`` sets the number of FFT lanes, and with it
+the served carriers C = 4 x ``LANES`` and the history banks 8 x ``LANES``.
+The build sets it by the define ``ULRX_LANES``, which the top level takes as
+1 when it is absent. The ports are the same in both builds.
+
+=============  =========  ========  =============  =====  ==========================================
+Build          ``LANES``  Carriers  History banks  SRAMs  Synthesis
+=============  =========  ========  =============  =====  ==========================================
+``ulrx``       1          0 to 3    8              13     68,590 cells (run r12)
+``ulrx_dual``  2          0 to 7    16             26     133,134 cells, 35,030 registers (first
+                                                          synthesis of ``ulrx_dual``)
+=============  =========  ========  =============  =====  ==========================================
+
+``ulrx`` is the released build. When ``LANES`` was chosen, one lane came
+nearest the specification's estimate of 85,000 cells (run record "First
+synthesis and the choice of LANES"). ``ulrx_dual`` serves all eight carriers
+of an instance, as the chip's plan of four instances needs. Its first
+synthesis took the RTL of release 1.0 with ``LANES`` = 2, and its figures in
+these documents are derived from that synthesis until a layout of it is
+measured.
 
 Data flow
 ---------
@@ -27,26 +41,44 @@ Data flow
 
    s_axis -> ingress_rx -> ingress_fifo -+-> config_store ---------------+
                 (rx_clk)    (async)      |                               |
-                                         +-> history_writer -> 8 x history_bank 
+                                         +-> history_writer -> 8 x LANES history_bank
                                                   |                  |
                                            window_scheduler   history_crossbar
                                                   |                  |
                                                   +----> fft_lane x LANES -> egress_mux -> bin_*
 
-============================  ============  =====================================================
-Unit                          Clock         Function
-============================  ============  =====================================================
-``ingress_rx``                rx_clk        accepts beats, writes the ingress FIFO
-``ingress_fifo``              both          16-beat asynchronous FIFO, Gray pointers
-``config_store``              core_clk      parses packets, keeps three sets per carrier, queues acknowledges
-``history_writer``            core_clk      packs 8 samples into a word, writes it, tracks symbols and segment exponents
-``history_bank`` (8)          core_clk      ``sram_256x256`` with the memory test input multiplexer
-``window_scheduler``          core_clk      arms, releases, queues, drops and issues windows
-``history_crossbar``          core_clk      arbitrates the 8 banks and returns each lane's read word  
-``fft_lane`` (``LANES``)      core_clk      reader, FFT, selector, rotator, beat packer
-``egress_mux``                core_clk      merges lanes and acknowledges onto ``bin_*``
-``mbist_controller``          core_clk      March C- over all 13 SRAMs
-============================  ============  =====================================================
+================================  ============  =====================================================
+Unit                              Clock         Function
+================================  ============  =====================================================
+``ingress_rx``                    rx_clk        accepts beats, writes the ingress FIFO
+``ingress_fifo``                  both          16-beat asynchronous FIFO, Gray pointers
+``config_store``                  core_clk      parses packets, keeps three sets per carrier, queues acknowledges
+``history_writer``                core_clk      packs 8 samples into a word, writes it, tracks symbols and segment exponents
+``history_bank`` (8 x LANES)      core_clk      ``sram_256x256`` with the memory test input multiplexer
+``window_scheduler``              core_clk      arms, releases, queues, drops and issues windows
+``history_crossbar``              core_clk      arbitrates the banks and returns each lane's read word
+``fft_lane`` (``LANES``)          core_clk      reader, FFT, selector, rotator, beat packer
+``egress_mux``                    core_clk      merges lanes and acknowledges onto ``bin_*``
+``mbist_controller``              core_clk      March C- over all 13 or 26 SRAMs
+================================  ============  =====================================================
+
+The table below gives the sizes that ``LANES`` sets. Every other size is the
+same in both builds.
+
+=======================================  ===============  ========  =============
+Size                                     RTL              ``ulrx``  ``ulrx_dual``
+=======================================  ===============  ========  =============
+served carriers C                        4 x ``LANES``    4         8
+history banks                            2C               8         16
+configuration sets, pending and applied  C and 2C         4 and 8   8 and 16
+report queue entries                     16C              64        128
+scheduler window slots                   8C               32        64
+scheduler release queue entries          8C               32        64
+lanes                                    ``LANES``        1         2
+delay-line SRAMs                         5 x ``LANES``    5         10
+egress lane queues (two beats each)      ``LANES``        1         2
+memories under test                      2C + 5 x LANES   13        26
+=======================================  ===============  ========  =============
 
 History
 -------
@@ -190,13 +222,18 @@ Beat packing
 Lanes
 -----
 
-A lane takes one window per 2,048 cycles and has four parts.
+A lane takes one window per 2,048 cycles. ``ulrx`` has one lane
+(``u_lane0``) and ``ulrx_dual`` two (``u_lane0`` and ``g_lane1.u_lane1``).
+Each lane has its own five delay-line SRAMs, and the lanes share the
+crossbar, the scheduler and the egress. A lane has four parts.
 
 Reader
-    fetches the window's words from the history through the crossbar, one
-    access ahead of need, and presents one sample a cycle. A window may start
-    at any sample, so a two-word funnel selects it. A new window's first two
-    words have priority in the crossbar.
+    fetches the window's words from the history through the crossbar and
+    presents one sample a cycle. It asks for a word whenever fewer than three
+    of its words are held, asked for or on their way, so it stays up to three
+    words ahead of the funnel, which uses one word in eight cycles. A read
+    that loses arbitration is asked again in the next cycle. A window may
+    start at any sample, so a two-word funnel selects it.
 
 FFT
     11 stages. The delay lines of stages 1 to 3 (1,024, 512 and 256 samples)
@@ -214,21 +251,161 @@ Beat packer
 
 Latency from the issue of a window to its first sample in the FFT input
 register is at most 4 cycles when no other request meets it in the
-crossbar, and a lane that has a window waiting starts it in the cycle after
-the previous window's last sample, so no input cycle is idle. The lane stalls
-as a whole while its egress queue is full.
+crossbar. A lane with a window streaming is ready for the next one when 16
+input slots of the current window are left, so a window waiting in the
+scheduler is issued then, and the lane starts it in the cycle after the
+previous window's last sample with no idle input cycle. The lane stalls as a
+whole while its egress queue is full.
+
+Window scheduler
+----------------
+
+The scheduler keeps eight window slots per served carrier, one for each group
+of the carrier's last two symbols. A slot is armed at the start of symbol,
+queued at release and freed at issue or drop. Symbol n + 2 arms the slots of
+symbol n again, which is why a window that is not issued by then expires.
+
+Released windows wait in a release queue of 8C entries. One entry holds the
+windows of one carrier and symbol that one history write released, up to
+four groups, and they leave it in group order. The queue is first in, first
+out, which is deadline order. Its depth covers every window released within
+one deadline, because one carrier releases at most eight entries in that
+time. The head moves into a candidate register, where it is judged against
+its deadline, its expiry and its carrier's restarts, and it then issues or
+drops in the next cycle at the earliest.
+
+The scheduler issues at most one window a cycle, to a ready lane, lane 0
+first. With two lanes two windows are thus never issued in the same cycle,
+and two windows that would start on one bank in the same cycle are issued a
+cycle apart. The crossbar then orders their first words (section "History
+crossbar"). A lane stays ready until it takes an issue, because the
+scheduler registers its decision.
+
+Throughput and deadlines
+------------------------
+
+At 1.41 GHz a carrier's sample lasts 22.95 core cycles, so a symbol of 2,192
+samples lasts about 50,300 cycles (2,224 samples, about 51,040) and 2,048
+samples about 47,000 cycles. Every served carrier has up to four groups, so
+each lane is given 16 windows a symbol in both builds:
+
+===========================================  =====================  =====================
+Figure                                       ``ulrx``               ``ulrx_dual``
+===========================================  =====================  =====================
+windows a symbol at full load                4 x 4 = 16             8 x 4 = 32
+lane cycles a symbol, each lane              16 x 2,048 = 32,768    32 x 2,048 / 2 = 32,768
+load in a 50,300-cycle symbol                65 %                   65 %
+===========================================  =====================  =====================
+
+A window must be issued before its first word is overwritten, at least
+2,048 samples (47,000 cycles) after its release, and before its carrier's
+symbol n + 2 starts. Both deadlines follow from the offset range of -512 to
++511 samples and the release order. Here a run is a stretch of time in
+which the lanes are busy without a break.
+
+* Two releases of one (carrier, group) lie at least 2,192 - 1,023 - 63 =
+  1,106 samples (25,380 cycles) apart, where 1,023 is the largest step of
+  the offset and 63 the spread of a release within its segment. Three lie
+  at least 2 x 2,192 - 1,023 - 63 = 3,298 samples (75,690 cycles) apart.
+  Within 3,298 samples each lane is given at most 32 windows (65,536
+  cycles), so a run ends before 3,298 samples pass and holds at most two
+  windows of each (carrier, group).
+* A window released within 1,106 samples of the start of its run has at
+  most one window of each (carrier, group) ahead of it, and starts at most
+  15 x 2,048 = 30,720 cycles after its release.
+* A later window has at most 32 windows a lane ahead of it or with it, and
+  starts at most 31 x 2,048 - 25,380 = 38,110 cycles after its release.
+
+A window is issued no later than it starts, so the bounds hold for its
+issue. Both lie below the 47,000 cycles after which the first word is
+overwritten. A window of symbol n with offset o is released at most
+144 + o + 2,047 + 63 samples after its symbol starts, and symbol n + 2
+starts at least 4,384 samples after it. That leaves 2,130 - o samples, and
+1,619 samples (37,150 cycles) at o = +511. In symbol 0 the cyclic prefix
+and the symbol are both 32 samples longer, which leaves the same gap.
+
+The 38,110-cycle bound is too coarse for o = +511. A second window of the
+same carrier needs an offset step of more than 1,023 samples unless the run
+began more than 1,618 + o samples before the release, and in that case the
+window has at least 22,500 cycles to spare. Otherwise only the other
+carriers add second windows. With two lanes at most 7 x 4 x 2 + 4 = 60
+windows come before it or with it, so it starts at most
+29 x 2,048 - 25,380 = 34,010 cycles after its release. With one lane the
+count is 3 x 4 x 2 + 4 = 28, the bound 27 x 2,048 - 25,380 = 29,910 cycles,
+and the first case's 30,720 cycles is the larger.
+
+===============================================  ==========  =============
+Figure (cycles)                                  ``ulrx``    ``ulrx_dual``
+===============================================  ==========  =============
+longest time from release to start               38,110      38,110
+first word overwritten, at least                 47,000      47,000
+longest time from release to start, o = +511     30,720      34,010
+symbol n + 2 starts, at least, o = +511          37,150      37,150
+least spare before expiry                        6,430       3,140
+===============================================  ==========  =============
+
+At full load every window of symbol n is therefore issued before symbol
+n + 2 starts, and a window misses a deadline only when egress backpressure
+or a memory test holds the lanes.
+
+History crossbar
+----------------
+
+The crossbar connects the 2C banks to the ``LANES`` read ports and the
+writer. Each cycle a bank takes one request, in this order:
+
+1. a read of one of a window's first two words,
+2. any other read,
+3. the writer's word.
+
+Lane 0 wins between two reads of the same rank. A write that loses waits in
+the writer's word register, and the writer stops taking sample beats while a
+second word would have to wait. With one lane only the writer can lose.
+
+Two windows of one carrier issued to the two lanes in consecutive cycles can
+ask one bank for first words in the same cycle, the earlier window for its
+second word and the later one for its first. The lane that loses asks again
+in the next cycle, when the winner has moved on to the carrier's other bank,
+so its word arrives one cycle later. A streaming lane took the issue about
+16 input slots before it needs the new window's first sample, and loses no
+input cycle. An idle lane can take 5 cycles from issue to the first sample
+in the FFT instead of 4. A streaming read that loses is covered by the
+reader's three words in hand.
+
+Read data return to each lane through an AND-OR tree with registered one-hot
+selects. The two banks of a carrier join in the channel between them. With
+two lanes the north and south pairs of a column (carriers c and c + 4) join
+next, in the band. Columns 0 and 1 then join west of the middle and columns 2
+and 3 east of it, and the two halves join at the lane's capture register.
+Every bank output thus drives one AND-OR input per lane.
+
+Egress
+------
+
+The egress merges the report queue and the lanes onto ``bin_*``. Each lane
+writes its beats into a two-beat queue of its own and stalls while the queue
+is full. The output stage takes one beat in each cycle in which it has room:
+a report when one waits, and a lane beat otherwise. With two lanes the lanes
+take turns, one beat each, while both queues hold a beat, and a lane with an
+empty queue passes its turn. Only the output stage, a head and a spare
+register, sees ``bin_ready``.
 
 Configuration store
 -------------------
 
-The configuration store parses configuration packets, keeps the pending set
-and the two applied sets of each carrier, and answers every packet with an
-acknowledge. Acknowledges and the drop reports of the scheduler wait in one
-report queue, so they leave in the order of their causes. In this section C
-is the number of served carriers (4 x ``LANES``).
+The configuration store parses configuration packets, keeps three sets per
+served carrier and answers every packet with an acknowledge. The pending set
+holds what accepted packets have written: offsets (40 bits), group flags (4),
+RB map (212) and phase steps (64). At each start of symbol the carrier's
+offsets and group flags go to the scheduler, which keeps them in the
+symbol's window slots, and its map and steps are copied into the older of
+two applied sets (276 bits each). That is 872 bits a carrier, 3,488 in
+``ulrx`` and 6,976 in ``ulrx_dual``.
 
-The queue has 16C entries (64 with ``LANES`` = 1). Each entry is a 14-bit
-register behind its own clock gate.
+Acknowledges and the drop reports of the scheduler wait in one report queue,
+so they leave in the order of their causes. The queue has 16C entries (64 in
+``ulrx``, 128 in ``ulrx_dual``). Each entry is a 14-bit register behind its
+own clock gate.
 
 ==============  ================================================================
 Entry           Fields from bit 13 down
@@ -262,12 +439,12 @@ the end of that cycle, and acknowledges pushed later do not raise D. Hence
 W <= 15C at all times. Because 15C <= 16C - 3 for C >= 3, the room flag does
 not fall within the bound, and configuration beats are never held.
 
-==========  ==========  ==========  ==========  ==============  ==========
-``LANES``   Entries     Drop share  Bound on A  Largest W       Room limit
-==========  ==========  ==========  ==========  ==============  ==========
-1           64          12          48          60              61
-2           128         24          96          120             125
-==========  ==========  ==========  ==========  ==============  ==========
+=============  ==========  ==========  ==========  ==============  ==========
+Build          Entries     Drop share  Bound on A  Largest W       Room limit
+=============  ==========  ==========  ==========  ==============  ==========
+``ulrx``       64          12          48          60              61
+``ulrx_dual``  128         24          96          120             125
+=============  ==========  ==========  ==========  ==============  ==========
 
 Beyond the bound W can pass the room limit. The room flag then falls and
 configuration beats wait in the ingress FIFO until acknowledges leave. No
@@ -349,8 +526,8 @@ Memory test
     ``bist_enable``, ``bist_memory[4:0]``, ``bist_address[7:0]``,
     ``bist_write``, ``bist_data`` (a data background bit, replicated) to the
     memories, whose wrappers select these over their functional inputs,
-    and compares the read data that the history crossbar (for banks 0 to
-    15, through lane 0's read path) or the lane returns. ``bist_end`` then
+    and compares the read data that the history crossbar (for the banks,
+    through lane 0's read path) or the lane returns. ``bist_end`` then
     restarts every carrier's stream.
 
 Quantization
