@@ -550,6 +550,17 @@ module fft_lane #(
         bist_read_data <= (bist_memory_delayed < 3'd5) ? memory_data[bist_memory_delayed] : 128'd0;
     end
 
+    // Hold the checks until the first reset
+    // The flag has an initial value so that a random start state cannot fire a check before the
+    // synchronized reset reaches the lane. Only the checks read it, so synthesis drops it.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // Check the issue latency: an issue to an idle lane whose first read is granted
     // reaches the FFT input register at the fourth edge after the issue edge.
     reg latency_watch;
@@ -574,10 +585,10 @@ module fft_lane #(
             if (latency_first_read && read_request && !read_grant) begin
                 latency_watch <= 1'b0;
             end else if (run && funnel_first) begin
-                assert (latency_age <= 3'd4);
+                assert (!checks_armed || latency_age <= 3'd4);
                 latency_watch <= 1'b0;
             end else begin
-                assert (latency_age < 3'd4);
+                assert (!checks_armed || latency_age < 3'd4);
                 latency_age <= latency_age + 3'd1;
             end
         end
@@ -610,7 +621,7 @@ module fft_lane #(
             if (input_end) begin
                 start_watch <= input_count >= 2'd2 && !refused && !issued_late;
             end else if (start_watch && run) begin
-                assert (input_begin);
+                assert (!checks_armed || input_begin);
                 start_watch <= 1'b0;
             end
         end
