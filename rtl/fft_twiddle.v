@@ -73,27 +73,31 @@ module fft_twiddle #(
         .sine(sine)
     );
 
+    // The second factor is 0 in a bypass and at most 32,767 otherwise, so it needs 15 bits
     reg [15:0] first_factor;
-    reg [15:0] second_factor;
+    reg [14:0] second_factor;
     reg factor_negate_first;
     reg factor_negate_second;
 
     always @(posedge clk) begin
         if (bypass) begin
             first_factor <= 16'd32768;
-            second_factor <= 16'd0;
+            second_factor <= 15'd0;
         end else if (swap) begin
             first_factor <= {1'b0, sine};
-            second_factor <= {1'b0, cosine};
+            second_factor <= cosine;
         end else begin
             first_factor <= {1'b0, cosine};
-            second_factor <= {1'b0, sine};
+            second_factor <= sine;
         end
         factor_negate_first <= negate_first && !bypass;
         factor_negate_second <= negate_second && !bypass;
     end
 
-    complex_multiplier u_multiplier (
+    complex_multiplier #(
+        .FIRST_BITS(16),
+        .SECOND_BITS(15)
+    ) u_multiplier (
         .clk(clk),
         .sample(sample),
         .first_factor(first_factor),

@@ -26,18 +26,23 @@ module lane_rotator (
     endgenerate
 
     // Sum the rows in two halves; the sign bit of k weighs -2^10
-    reg [15:0] phase_low;
-    reg [15:0] phase_high;
+    // Store bits 15 to 5 of each half only. The upper half's low five bits are zero, so the
+    // lower half's low five bits cannot carry into the angle.
+    wire [15:0] sum_low = row[0] + row[1] + row[2] + row[3] + row[4];
+    wire [15:0] sum_high = row[5] + row[6] + row[7] + row[8] + row[9] - row[10];
+    reg [15:5] phase_low;
+    reg [15:5] phase_high;
 
     always @(posedge clk) begin
-        phase_low <= row[0] + row[1] + row[2] + row[3] + row[4];
-        phase_high <= row[5] + row[6] + row[7] + row[8] + row[9] - row[10];
+        phase_low <= sum_low[15:5];
+        phase_high <= sum_high[15:5];
     end
 
     reg [9:0] angle;
+    wire [10:0] phase_sum = phase_low + phase_high;
 
     always @(posedge clk) begin
-        angle <= 10'((phase_low + phase_high) >> 6);
+        angle <= phase_sum[10:1];
     end
 
     // Fold the angle into the first octant
@@ -67,19 +72,22 @@ module lane_rotator (
         .sine(sine)
     );
 
-    reg [15:0] first_factor;
-    reg [15:0] second_factor;
+    reg [14:0] first_factor;
+    reg [14:0] second_factor;
     reg factor_negate_first;
     reg factor_negate_second;
 
     always @(posedge clk) begin
-        first_factor <= {1'b0, swap ? sine : cosine};
-        second_factor <= {1'b0, swap ? cosine : sine};
+        first_factor <= swap ? sine : cosine;
+        second_factor <= swap ? cosine : sine;
         factor_negate_first <= negate_first;
         factor_negate_second <= negate_second;
     end
 
-    complex_multiplier u_multiplier (
+    complex_multiplier #(
+        .FIRST_BITS(15),
+        .SECOND_BITS(15)
+    ) u_multiplier (
         .clk(clk),
         .sample(sample),
         .first_factor(first_factor),
