@@ -276,6 +276,12 @@ module history_writer #(
     reg [CARRIERS-1:0] restart_aligned;
     wire restart_every = !reset_done || bist_end;
 
+    // Report a timed-out carrier's restart as soon as its next beat reaches stage 1, ahead of the
+    // other carriers and of that beat's spacing check, at the beat's own count. A later report
+    // would count the beat into the old stream and drop the windows of its symbol. Aligned
+    // restarts are left out, because a beat of the old stream can still stand in stage 1.
+    wire resume = s1_valid && restart_pending[s1_carrier] && !restart_aligned[s1_carrier];
+
     reg [CW-1:0] pending_carrier;
     always @(*) begin
         pending_carrier = '0;
@@ -284,9 +290,12 @@ module history_writer #(
                 pending_carrier = CW'(carrier);
             end
         end
+        if (resume) begin
+            pending_carrier = s1_carrier;
+        end
     end
 
-    wire pending_go = |restart_pending && !restart_every && !spacing_restart;
+    wire pending_go = |restart_pending && !restart_every && (resume || !spacing_restart);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -311,7 +320,7 @@ module history_writer #(
 
     // Report an aligned restart at its segment boundary.
     // The reports leave within a few cycles, long before 32 more beats of the carrier can arrive.
-    wire [18:0] pending_count = count[pending_carrier];
+    wire [18:0] pending_count = resume ? s1_count : count[pending_carrier];
     wire [18:0] pending_start = restart_aligned[pending_carrier] ? {pending_count[18:5], 5'd0} : pending_count;
 
     // Report one restart a cycle
@@ -325,7 +334,7 @@ module history_writer #(
         if (restart_every) begin
             restart_carrier <= 3'd0;
             restart_sample <= 20'd0;
-        end else if (spacing_restart) begin
+        end else if (spacing_restart && !resume) begin
             restart_carrier <= 3'(s1_carrier);
             restart_sample <= {s1_count, 1'b0};
         end else begin
