@@ -124,14 +124,20 @@ points:
   which its whole history is newer than R. Only while the flag is set are
   windows compared with R, as (s0 - R) mod 2^20 >= 2^19, so the counter's
   wrap-around never drops a window;
-* deadline: when the writer writes the word that overwrites the window's
-  first word (word s0 / 8) while the window is not issued;
-* overtaken: when the writer writes the word that overwrites the next word
-  that the window's lane has not fetched yet;
+* deadline: when the writer writes a word of the carrier at least 512 words
+  past the window's first word (word s0 / 8) while the window is not issued;
+* overtaken: when the writer writes a word of the carrier at least 512 words
+  past the next word that the window's lane has not fetched yet;
 * expired: when the carrier's symbol n + 2 starts while the window is not
   issued;
 * restart: when the carrier's stream restarts while the window is armed or
   queued.
+
+Both tests take the difference of the two word numbers modulo 2^17 and
+fire for 512 to 65,535, not only for 512. The end of an ingress reset moves
+the writer on to the next segment boundary, so it can skip up to seven
+words, and a test for equality would then miss a window whose unread words
+are being overwritten.
 
 An overtaken window stays in its lane until all its 2,048 input slots have
 passed, fed with zeros, and none of its outputs is sent. The lane is
