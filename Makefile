@@ -5,9 +5,31 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 DESIGN       := ulrx
-LANES        ?= 1
+
+# Levels
+# The released build has one lane and its derivative two. LANES=2 without a
+# level picks the two-lane level, so BUILD=build/ulrx_dual LANES=2 make place
+# still works. The two-lane sign-off runs fewer jobs to stay within memory.
+LEVELS                := ulrx ulrx_dual
+LEVEL_LANES_ulrx      := 1
+LEVEL_LANES_ulrx_dual := 2
+LEVEL_JOBS_ulrx       := 6
+LEVEL_JOBS_ulrx_dual  := 3
+ifeq ($(origin LEVEL),undefined)
+LEVEL := $(if $(filter 2,$(LANES)),ulrx_dual,ulrx)
+endif
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is one of $(LEVELS), not '$(LEVEL)')
+endif
+LANES ?= $(LEVEL_LANES_$(LEVEL))
+ifneq ($(LANES),$(LEVEL_LANES_$(LEVEL)))
+$(error LANES=$(LANES), but level $(LEVEL) is built with LANES=$(LEVEL_LANES_$(LEVEL)))
+endif
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_JOBS   ?= $(LEVEL_JOBS_$(LEVEL))
+
 NUM_THREADS  ?= 8
-BUILD        ?= build/$(DESIGN)
+BUILD        ?= build/$(LEVEL)
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 RTL_FILES    ?= $(sort $(wildcard $(CURDIR)/rtl/*.v $(CURDIR)/rtl/*.sv))
 SDC          ?= $(firstword $(wildcard $(CURDIR)/constraints/ulrx_func.sdc) $(CURDIR)/$(BUILD)/ulrx_scratch.sdc)
@@ -23,7 +45,7 @@ include tools/tools.mk
 STAMPS := $(BUILD)/stamps
 LOGS   := $(BUILD)/logs
 
-export DESIGN LANES NUM_THREADS PLATFORM_DIR SYNTH_EFFORT SYNTH_GOAL
+export DESIGN LEVEL LANES NUM_THREADS PLATFORM_DIR SYNTH_EFFORT SYNTH_GOAL
 export BUILD_DIR := $(abspath $(BUILD))
 export SDC_FILE := $(abspath $(SDC))
 export SHIFT_SDC_FILE := $(abspath $(SHIFT_SDC))
@@ -121,8 +143,9 @@ check: $(BUILD)/3_place.odb
 	CHECK_DB=$(abspath $<) $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # Early sign-off on the placed layout: constraints and taps
+EARLY_OUT ?=
 early: $(BUILD)/3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def 2>&1 | tee $(LOGS)/early.log
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j $(NUM_THREADS) $(if $(EARLY_OUT),--out $(EARLY_OUT)) 2>&1 | tee $(LOGS)/early.log
 
 # Equivalence of the latest layout netlist with the RTL
 EQ_NETLIST ?= $(patsubst %.odb,%.v,$(firstword $(shell ls -t $(BUILD)/6_final.odb $(BUILD)/3_place.odb 2>/dev/null)))
@@ -171,7 +194,7 @@ ci:
 PICTURE_WIDTH ?= 600
 doc-picture: $(BUILD)/6_final.def flow/picture.tcl
 	@mkdir -p $(LOGS)
-	PICTURE_DEF=$(abspath $(BUILD)/6_final.def) PICTURE_FILE=$(CURDIR)/doc/ulrx_layout.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	PICTURE_DEF=$(abspath $(BUILD)/6_final.def) PICTURE_FILE=$(CURDIR)/doc/$(LEVEL)_layout.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(NUM_THREADS) -exit flow/picture.tcl 2>&1 | tee $(LOGS)/doc_picture.log
 .PHONY: doc-picture
 
@@ -179,17 +202,18 @@ doc-picture: $(BUILD)/6_final.def flow/picture.tcl
 CHECK_DIR ?= $(BUILD)/checks
 
 check-scan:
-	CHECK_DIR=$(abspath $(CHECK_DIR)) bash scripts/scan_shift_sim.sh $(BUILD)/6_final.v
+	CHECK_DIR=$(abspath $(CHECK_DIR)) bash scripts/scan_shift_sim.sh $(LEVEL) $(BUILD)/6_final.v
 
 check-bist:
-	CHECK_DIR=$(abspath $(CHECK_DIR)) bash scripts/bist_netlist_sim.sh $(BUILD)/6_final.v
+	CHECK_DIR=$(abspath $(CHECK_DIR)) bash scripts/bist_netlist_sim.sh $(LEVEL) $(BUILD)/6_final.v
 
 check-xprop:
-	CHECK_DIR=$(abspath $(CHECK_DIR)) bash scripts/xprop_check.sh netlist $(BUILD)/6_final.v
+	CHECK_DIR=$(abspath $(CHECK_DIR)) bash scripts/xprop_check.sh $(LEVEL) netlist $(BUILD)/6_final.v
 
 check-metrics:
 	@mkdir -p $(LOGS)
-	METRICS_LAYOUT=$(abspath $(BUILD)/6_final.def) METRICS_DIR=$(abspath $(CHECK_DIR))/metrics \
+	METRICS_LEVEL=$(LEVEL) METRICS_LANES=$(LANES) \
+	  METRICS_LAYOUT=$(abspath $(BUILD)/6_final.def) METRICS_DIR=$(abspath $(CHECK_DIR))/metrics \
 	  METRICS_SPEF_SS=$(abspath $(BUILD)/6_final.spef) METRICS_SPEF_FF=$(abspath $(BUILD)/6_final.spef) \
 	  METRICS_THREADS=$(NUM_THREADS) $(OPENROAD) -no_splash -threads $(NUM_THREADS) -exit scripts/layout_metrics.tcl \
 	  2>&1 | tee $(LOGS)/metrics.log
@@ -205,7 +229,7 @@ IR_REPORT ?=
 STA ?= sta
 HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef _pins.csv _bumps.csv _grid.txt .v \
                    _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
-HANDOFF_RUN = HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) PYTHON_EXE=$(PYTHON_EXE) \
+HANDOFF_RUN = HANDOFF_LEVEL=$(LEVEL) HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) PYTHON_EXE=$(PYTHON_EXE) \
   $(LAYOUT) flow/handoff.tcl
 
 handoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/handoff.tcl
@@ -229,7 +253,7 @@ handoff-check:
 	if [ $$missing -ne 0 ]; then echo "handoff: FAIL: $$missing of $(words $(HANDOFF_FILES)) views missing or empty"; exit 1; fi; \
 	echo "handoff: PASS: $(words $(HANDOFF_FILES)) views in $(HANDOFF)"
 	@mkdir -p $(LOGS)
-	OPENROAD=$(OPENROAD) STA=$(STA) $(PYTHON_EXE) scripts/handoff_readback.py $(HANDOFF) \
+	OPENROAD=$(OPENROAD) STA=$(STA) $(PYTHON_EXE) scripts/handoff_readback.py $(LEVEL) $(HANDOFF) \
 	  --logs $(abspath $(HANDOFF_WORK))/readback --threads $(NUM_THREADS) 2>&1 | tee $(LOGS)/handoff_readback.log
 .PHONY: handoff handoff-check
 
@@ -238,5 +262,5 @@ handoff-check:
 # The recipe must not name $(MAKE): make runs such a line even under -n, and
 # this one empties the build folder and starts the sign-off command.
 signoff:
-	BUILD=$(BUILD) bash scripts/signoff.sh
+	LEVEL=$(LEVEL) BUILD=$(BUILD) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/signoff.sh
 .PHONY: signoff

@@ -2,6 +2,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set handoff $::env(HANDOFF_DIR)
+if {![info exists ::env(HANDOFF_LEVEL)] || $::env(HANDOFF_LEVEL) eq ""} {
+  error "handoff: set HANDOFF_LEVEL to the level of the build"
+}
+set level $::env(HANDOFF_LEVEL)
 lassign $::env(HANDOFF_STEP) step argument
 file mkdir $handoff
 set work "$handoff.work"
@@ -87,8 +91,8 @@ if {$step eq "corner"} {
     error "handoff: $model names no nominal voltage or temperature"
   }
   set note [list \
-    "Timing model of $design at $corner ([format %g $volts] V, [format %g $degrees] C), written from 6_final.odb" \
-    "by the hand-off step (make handoff) with the routed wires extracted. Do not edit." \
+    "Timing model of $design (level $level) at $corner ([format %g $volts] V, [format %g $degrees] C), written from" \
+    "6_final.odb by the hand-off step (make handoff) with the routed wires extracted. Do not edit." \
     "Arcs count from the clock ports and include the block's own clock tree. Its mean" \
     "insertion delay at the registers at this corner is [join $insertion {, }], and" \
     "the port budgets of the block's constraints count from that mean arrival." \
@@ -135,7 +139,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set origin "Lengths are in um from the die's lower-left corner."
-set header "Generated from 6_final.odb by the hand-off step (make handoff). Do not edit."
+set header "Generated from 6_final.odb of level $level by the hand-off step (make handoff). Do not edit."
 
 proc box_list {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -455,7 +459,7 @@ foreach net_name {VDD VSS} {
 
 # Write the grid description
 set grid_file [open $handoff/${design}_grid.txt w]
-puts $grid_file "# Power grid of $design"
+puts $grid_file "# Power grid of $design, level $level"
 puts $grid_file "# $header"
 puts $grid_file "# $origin"
 puts $grid_file ""

@@ -5,12 +5,13 @@ set -euo pipefail
 CHECK_NAME=bist
 source "$(dirname "$0")/check_common.sh"
 
-[ $# -ge 1 ] || fail "usage: scripts/bist_netlist_sim.sh NETLIST [MODEL.v ...] [-DNAME ...]"
-netlist=$(realpath "$1")
-shift
-[ -f "$netlist" ] || fail "no netlist $netlist"
+[ $# -ge 2 ] || fail "usage: scripts/bist_netlist_sim.sh LEVEL NETLIST [MODEL.v ...] [-DNAME ...]"
+start_level "$1"
+[ -f "$2" ] || fail "no netlist $2"
+netlist=$(realpath "$2")
+shift 2
+check_netlist_srams "$netlist"
 seed=${SEED:-1}
-lanes=${LANES:-1}
 work=$CHECK_DIR/bist
 mkdir -p "$work"
 
@@ -40,5 +41,9 @@ list=$work/files.f
     kit_model_lines "$work/kit_shells.v"
 } >"$list"
 
-run_simulation ulrx_bist_tb "$seed" "$list" "$work/sim.log" "BIST PASS" "+lanes=$lanes" "${words[@]}"
-echo "bist: PASS"
+# Run the test over all of the level's memories
+# The bench expects ten operations a word over every SRAM of the lane count
+# it is given, so a test that skips a memory ends too early and fails.
+run_simulation ulrx_bist_tb "$seed" "$list" "$work/sim.log" "BIST PASS" "+lanes=$LANES" "${words[@]}"
+grep -q "^bist: $LANES lanes," "$work/sim.log" || fail "the bench did not take $LANES lanes"
+echo "bist: PASS ($LEVEL, $SRAMS SRAMs)"

@@ -1,49 +1,62 @@
 #!/usr/bin/env python3
 """Stage slack gate"""
+import argparse
 import re
 import sys
 from pathlib import Path
 
+SUMMARY = re.compile(r"^(\S+): setup WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps at SS; hold WNS (-?[\d.]+) ps at FF")
+SHIFT = re.compile(r"^(\S+): setup WNS (-?[\d.]+) ps at SS; hold WNS (-?[\d.]+) ps at SS, (-?[\d.]+) ps at FF in shift")
+
 
 def pending_keys(path):
     keys = set()
-    if path.exists():
-        for line in path.read_text().splitlines():
-            line = line.strip()
-            if line and not line.startswith("#"):
-                keys.add(line.split()[0])
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.add(line.split()[0])
     return keys
 
 
 def main():
-    arguments = [word for word in sys.argv[1:] if not word.startswith("--")]
-    setup_only = "--setup-only" in sys.argv[1:]
-    if len(arguments) != 2:
-        print("usage: check_stage.py STAGE_LOG PENDING [--setup-only]")
-        return 2
-    log = Path(arguments[0])
-    stage = log.stem
-    keys = pending_keys(Path(arguments[1]))
+    parser = argparse.ArgumentParser(description="Hold a stage's slack to the pending list")
+    parser.add_argument("level", help="ulrx or ulrx_dual")
+    parser.add_argument("log", type=Path, help="the stage's log")
+    parser.add_argument("pending", type=Path, help="the pending list")
+    parser.add_argument("--setup-only", action="store_true", help="judge setup alone, before the clock tree")
+    args = parser.parse_args()
+    stage = args.log.stem
+    print(f"stage: level {args.level}, {args.log}")
 
-    # Read the stage's summary line
-    pattern = re.compile(r"^(\S+): setup WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps at SS; hold WNS (-?[\d.]+) ps at FF")
+    # Read the pending list and the stage's summary line
+    config = Path(__file__).resolve().parent.parent / "signoff" / f"{args.level}.toml"
+    if not config.is_file():
+        print(f"stage: FAIL no level {args.level} ({config} is missing)")
+        return 1
+    for path in (args.log, args.pending):
+        if not path.is_file():
+            print(f"stage: FAIL no file {path}")
+            return 1
+    keys = pending_keys(args.pending)
+    lines = args.log.read_text(errors="replace").splitlines()
     found = None
-    if log.exists():
-        for line in log.read_text(errors="replace").splitlines():
-            match = pattern.match(line)
-            if match:
-                found = match
+    for line in lines:
+        match = SUMMARY.match(line)
+        if match:
+            found = match
     if found is None:
-        print(f"stage: FAIL no slack summary in {log}")
+        print(f"stage: FAIL no slack summary in {args.log}")
         return 1
 
     # Read the shift mode's line, written from the clock tree on
-    shift_pattern = re.compile(r"^(\S+): setup WNS (-?[\d.]+) ps at SS; hold WNS (-?[\d.]+) ps at SS, (-?[\d.]+) ps at FF in shift")
     shift = None
-    for line in log.read_text(errors="replace").splitlines():
-        match = shift_pattern.match(line)
+    for line in lines:
+        match = SHIFT.match(line)
         if match:
             shift = match
+    if shift is None and not args.setup_only:
+        print(f"stage: FAIL no shift slack summary in {args.log}")
+        return 1
 
     setup = float(found.group(2))
     tns = float(found.group(3))
@@ -51,22 +64,22 @@ def main():
     print(f"stage: {stage} setup WNS {setup:.1f} ps, TNS {tns:.1f} ps, hold WNS {hold:.1f} ps")
 
     # Fail on negative slack that the pending list does not name
+    # Before the clock tree the clocks are ideal and hold is not yet repaired.
     failed = False
-    # Before the clock tree the clocks are ideal and hold is not yet repaired
-    checks = [("setup", setup)] if setup_only else [("setup", setup), ("hold", hold)]
-    if shift is not None and not setup_only:
+    checks = [("setup", setup)] if args.setup_only else [("setup", setup), ("hold", hold)]
+    if not args.setup_only:
         shift_hold = min(float(shift.group(3)), float(shift.group(4)))
         print(f"stage: {stage} shift setup WNS {float(shift.group(2)):.1f} ps, hold WNS {shift_hold:.1f} ps")
         checks += [("shift-setup", float(shift.group(2))), ("shift-hold", shift_hold)]
     for kind, value in checks:
-        key = f"flow-{stage}-{kind}"
+        key = f"flow-{args.level}-{stage}-{kind}"
         if value < 0.0 and key not in keys:
             print(f"stage: FAIL {kind} slack {value:.1f} ps and no pending row {key}")
             failed = True
         elif value < 0.0:
             print(f"stage: listed {kind} slack {value:.1f} ps ({key})")
     if not failed:
-        print("stage: PASS")
+        print(f"stage: PASS ({args.level} {stage})")
     return 1 if failed else 0
 
 

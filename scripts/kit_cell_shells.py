@@ -36,9 +36,9 @@ def main():
     if len(sys.argv) != 2:
         sys.exit("usage: kit_cell_shells.py OUTPUT.v")
     sources = sorted(glob.glob(os.path.join(STDCELL, "asap7sc7p5t_*_RVT_TT_*.v")))
-    sources.append(os.path.join(STDCELL, "empty.v"))
     if not sources:
         sys.exit(f"kit_cell_shells: no cell models in {STDCELL}")
+    sources.append(os.path.join(STDCELL, "empty.v"))
 
     lines = ["// Low and super-low Vt shells over the kit's regular-Vt models", "`timescale 1ns/1ps", ""]
     count = 0
@@ -55,6 +55,8 @@ def main():
                 lines.append("")
                 count += 1
 
+    if count == 0:
+        sys.exit(f"kit_cell_shells: no module read from {len(sources)} model files")
     with open(sys.argv[1], "w") as output:
         output.write("\n".join(lines))
     print(f"kit_cell_shells: {count} shells from {len(sources)} model files")

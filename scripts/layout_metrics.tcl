@@ -20,7 +20,12 @@ set layout [setting METRICS_LAYOUT ""]
 if {$layout eq "" || ![file exists $layout]} {
   fail "set METRICS_LAYOUT to a DEF or ODB file (got '$layout')"
 }
-set work [setting METRICS_DIR [file join $root build checks metrics]]
+set level [setting METRICS_LEVEL ""]
+set lanes [setting METRICS_LANES ""]
+if {$level eq "" || ![string is integer -strict $lanes]} {
+  fail "set METRICS_LEVEL and METRICS_LANES (got '$level' and '$lanes')"
+}
+set work [setting METRICS_DIR [file join $root build $level checks metrics]]
 file mkdir $work
 
 # Copy the sequential libraries with clock gates that pass the clock in shift
@@ -285,8 +290,15 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
 set slvt_share [expr {$cells ? 100.0 * $slvt_cells / $cells : 0.0}]
 
 set failures {}
+puts "metrics: level $level (LANES=$lanes), layout $layout"
 puts [format "metrics: core %.1f um2, keep-out %.1f um2, free %.1f um2" $core_area $keep_area $free_area]
 puts [format "metrics: %d cells %.1f um2, %d macros %.1f um2" $cells $cell_area $macros $macro_area]
+
+# Hold the layout to the level's eight banks and five delay-line memories a lane
+if {$macros != 13 * $lanes} {
+  lappend failures "$macros macros, level $level has [expr {13 * $lanes}]"
+}
+
 set utilization_bound [setting METRICS_UTILIZATION_MAX ""]
 puts [format "metrics: utilization %.1f%% (target 63%% at RTL freeze%s)" $utilization \
   [expr {$utilization_bound eq "" ? "" : ", bound $utilization_bound%"}]]
@@ -345,5 +357,5 @@ if {[llength $failures] > 0} {
   }
   exit 1
 }
-puts "metrics: PASS"
+puts "metrics: PASS ($level)"
 exit 0

@@ -48,6 +48,7 @@ def read_netlist(path, top):
         sys.exit(f"scan: no module {top} in {path}")
     instances = []
     aliases = {}
+    unread = []
     for statement in module.group(1).split(";"):
         statement = statement.strip()
         if not statement:
@@ -61,9 +62,12 @@ def read_netlist(path, top):
             continue
         match = re.match(r"(\S+)\s+(\\\S+|[\w$\[\]\.]+)\s*\((.*)\)\s*$", statement, re.S)
         if not match:
+            unread.append(" ".join(statement.split())[:80])
             continue
         pins = {pin: net_name(net) for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", match.group(3))}
         instances.append((match.group(1), match.group(2), pins))
+    if unread:
+        sys.exit(f"scan: {len(unread)} statements of {path} not read, such as: {unread[0]}")
     return instances, aliases
 
 

@@ -5,15 +5,18 @@ set -euo pipefail
 CHECK_NAME=scan
 source "$(dirname "$0")/check_common.sh"
 
-[ $# -ge 1 ] || fail "usage: scripts/scan_shift_sim.sh NETLIST"
-netlist=$(realpath "$1")
-[ -f "$netlist" ] || fail "no netlist $netlist"
+[ $# -eq 2 ] || fail "usage: scripts/scan_shift_sim.sh LEVEL NETLIST"
+start_level "$1"
+[ -f "$2" ] || fail "no netlist $2"
+netlist=$(realpath "$2")
+check_netlist_srams "$netlist"
 seed=${SEED:-1}
 work=$CHECK_DIR/scan
 mkdir -p "$work"
 
 # Trace the chains from the netlist
 trace=0
+rm -f "$work/scan_chains.svh"
 python3 "$ROOT/scripts/scan_chains.py" "$netlist" --header "$work/scan_chains.svh" || trace=$?
 [ -f "$work/scan_chains.svh" ] || fail "the trace wrote no chain table"
 
@@ -31,4 +34,4 @@ shift_status=0
 if [ "$trace" -ne 0 ] || [ "$shift_status" -ne 0 ]; then
     fail "trace exit $trace, shift exit $shift_status"
 fi
-echo "scan: PASS"
+echo "scan: PASS ($LEVEL)"

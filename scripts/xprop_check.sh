@@ -5,18 +5,22 @@ set -euo pipefail
 CHECK_NAME=xprop
 source "$(dirname "$0")/check_common.sh"
 
-mode=${1:-rtl}
+[ $# -ge 2 ] || fail "usage: scripts/xprop_check.sh LEVEL rtl [DIR] | LEVEL netlist NETLIST"
+start_level "$1"
+mode=$2
 seed=${SEED:-1}
 work=$CHECK_DIR/xprop/$mode
 mkdir -p "$work"
 list=$work/files.f
+defines=()
 
 # Collect the design and its models
 case $mode in
     rtl)
-        rtl_dir=$(realpath "${2:-$ROOT/rtl}")
+        rtl_dir=$(realpath "${3:-$ROOT/rtl}")
         [ -d "$rtl_dir" ] || fail "no RTL folder $rtl_dir"
         echo "xprop: RTL from $rtl_dir"
+        defines=("-DULRX_LANES=$LANES")
         {
             ls "$rtl_dir"/*.v
             macro_model_lines
@@ -29,9 +33,11 @@ case $mode in
         } >"$list.body"
         ;;
     netlist)
-        netlist=$(realpath "${2:?netlist mode needs a netlist path}")
-        [ -f "$netlist" ] || fail "no netlist $netlist"
+        [ $# -eq 3 ] || fail "netlist mode needs a netlist path"
+        [ -f "$3" ] || fail "no netlist $3"
+        netlist=$(realpath "$3")
         echo "xprop: netlist $netlist"
+        check_netlist_srams "$netlist"
         {
             echo "$netlist"
             macro_model_lines
@@ -46,5 +52,5 @@ esac
 rm -f "$list.body"
 echo "xprop: $(wc -l <"$list") files in $list"
 
-run_simulation ulrx_xprop_tb "$seed" "$list" "$work/sim.log" "XPROP PASS"
-echo "xprop: PASS ($mode)"
+run_simulation ulrx_xprop_tb "$seed" "$list" "$work/sim.log" "XPROP PASS" "${defines[@]}"
+echo "xprop: PASS ($LEVEL, $mode)"
