@@ -161,7 +161,7 @@ configuration:
 Kind    Name             Cause
 ======  ===============  ====================================================
 8       deadline         not issued before its first word would be
-                         overwritten (2,048 to 2,056 samples after its
+                         overwritten (1,992 to 2,056 samples after its
                          release)
 9       overtaken        its lane was stalled by egress backpressure and the
                          history writer reached a word that the lane had not

@@ -303,9 +303,12 @@ lane cycles a symbol, each lane              16 x 2,048 = 32,768    32 x 2,048 /
 load in a 50,300-cycle symbol                65 %                   65 %
 ===========================================  =====================  =====================
 
-A window must be issued before its first word is overwritten, at least
-2,048 samples (47,000 cycles) after its release, and before its carrier's
-symbol n + 2 starts. Both deadlines follow from the offset range of -512 to
+A window must be issued before its first word is overwritten, and before
+its carrier's symbol n + 2 starts. The window is released once the segment
+that holds its last sample is complete, and its first word is overwritten
+when the writer reaches 512 words past it. That is 1,992 to 2,056 samples
+after the release, depending on where the window starts within its segment,
+so at least 1,992 samples (45,715 cycles). Both deadlines follow from the offset range of -512 to
 +511 samples and the release order. Here a run is a stretch of time in
 which the lanes are busy without a break.
 
@@ -323,8 +326,11 @@ which the lanes are busy without a break.
   starts at most 31 x 2,048 - 25,380 = 38,110 cycles after its release.
 
 A window is issued no later than it starts, so the bounds hold for its
-issue. Both lie below the 47,000 cycles after which the first word is
-overwritten. A window of symbol n with offset o is released at most
+issue. Both lie below the 45,715 cycles after which the first word is
+overwritten. Release order is therefore not exactly deadline order, which
+can differ by up to 64 samples, and this does not matter: the scheduler
+tests each window against its carrier's last written word when the window
+comes up for issue, wherever it stood in the queue. A window of symbol n with offset o is released at most
 144 + o + 2,047 + 63 samples after its symbol starts, and symbol n + 2
 starts at least 4,384 samples after it. That leaves 2,130 - o samples, and
 1,619 samples (37,150 cycles) at o = +511. In symbol 0 the cyclic prefix
@@ -344,7 +350,7 @@ and the first case's 30,720 cycles is the larger.
 Figure (cycles)                                  ``ulrx``    ``ulrx_dual``
 ===============================================  ==========  =============
 longest time from release to start               38,110      38,110
-first word overwritten, at least                 47,000      47,000
+first word overwritten, at least                 45,715      45,715
 longest time from release to start, o = +511     30,720      34,010
 symbol n + 2 starts, at least, o = +511          37,150      37,150
 least spare before expiry                        6,430       3,140
