@@ -70,8 +70,8 @@
     "plusargs": [
       "+test=workload",
       "+test=backlog",
-      "+test=reset_core",
-      "+test=reset_rx",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_rx +verilator+rand+reset+2 +verilator+seed+8",
       "+test=backpressure",
       "+test=offsets",
       "+test=bist",

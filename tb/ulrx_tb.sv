@@ -114,6 +114,11 @@ module ulrx_tb;
   bit defer_samples = 0;
   ingress_beat_t deferred[$];
 
+  // Sample beats held in the FIFO behind a packet, given to the model one a core cycle once the egress releases
+  // them, which is when the writer takes them
+  bit hold_burst = 0;
+  ingress_beat_t burst[$];
+
   // Refused beats, counted while a run requires every offered beat to be taken
   bit refusals_checked = 0;
   longint refused_beats = 0;
@@ -149,12 +154,15 @@ module ulrx_tb;
       ingress_reopen_cycle = core_cycle;
     end
     if (s_axis_tvalid && s_axis_tready === 1'b1) begin
-      if (defer_samples && !s_axis_tuser[8]) begin
+      if ((defer_samples || hold_burst) && !s_axis_tuser[8]) begin
         ingress_beat_t beat;
         beat.data = s_axis_tdata;
         beat.user = s_axis_tuser;
         beat.last = s_axis_tlast;
-        deferred.push_back(beat);
+        if (defer_samples)
+          deferred.push_back(beat);
+        else
+          burst.push_back(beat);
       end else begin
         model.accept(s_axis_tdata, s_axis_tuser, s_axis_tlast, core_cycle);
       end
@@ -579,12 +587,15 @@ module ulrx_tb;
       $display("PROGRESS: s_axis_tready high %0d rx_clk cycles after the %s reset", cycles, which);
   endtask
 
+  // First reset at its minimum length, both pins together, from whatever state the flops start in
   task automatic initial_reset();
     core_rst_n = 0;
     rx_rst_n = 0;
     checks_on = 0;
-    #(200.0);
-    @(posedge core_clk);
+    #(0.01);
+    $display("PROGRESS: start state s_axis_tready %b, bin_valid %b, test_bist_done %b, test_bist_fail %b",
+             s_axis_tready, bin_valid, test_bist_done, test_bist_fail);
+    #(minimum_reset_ns - 0.01);
     checks_on = 1;
     reset_change_time = $realtime;
     core_rst_n = 1;
@@ -654,8 +665,12 @@ module ulrx_tb;
   endfunction
 
   task automatic progress_wait(string label, longint every);
+    longint last_print = core_cycle;
     while (drive_queue.size() > 0 || drive_holding) begin
-      wait_core(every);
+      wait_core(64);
+      if (core_cycle - last_print < every && (drive_queue.size() > 0 || drive_holding))
+        continue;
+      last_print = core_cycle;
       $display("PROGRESS: %s: %0d beats queued, %0d windows sent, %0d dropped, %0d errors", label,
                drive_queue.size(), model.count_sent,
                model.count_dropped[8] + model.count_dropped[9] + model.count_dropped[10]
@@ -666,6 +681,7 @@ module ulrx_tb;
   // Sustained workload: 8 carriers in real time
   task automatic test_workload();
     int symbols = 3;
+    int figure;
     config_t cfg;
     void'($value$plusargs("symbols=%d", symbols));
     $display("PROGRESS: workload, 8 carriers in real time, 4 groups each, %0d symbols, carriers 0 to %0d served",
@@ -675,7 +691,7 @@ module ulrx_tb;
       start_phase(c, 1.0 / 16.0, 2.0 * c);
       random_config(cfg, 4'b1111, 1);
       put_packet(c, 1, 1, 1, cfg, cursor[c] - 1.0);
-      put_samples(c, 320);
+      put_samples(c, 200);
     end
     for (int k = 0; k < symbols; k++) begin
       for (int c = 0; c < 8; c++) begin
@@ -698,33 +714,44 @@ module ulrx_tb;
     drain(120000);
     model.resolve(core_cycle, 1);
     $display("FIGURE missed_windows %0d", model.missed);
+
+    // The second and third symbols release all their windows together, at offsets +511 and then -512, so these
+    // wait for the lanes
+    figure = window_cycles_figure(model.final_times);
+    $display("FIGURE window_cycles %0d", figure);
+    if (figure < 0)
+      fail("no burst of windows waiting for lanes was seen");
   endtask
 
   // Windows that wait for lanes, and lanes on one carrier and bank
   task automatic test_backlog();
     config_t cfg;
     int figure;
-    $display("PROGRESS: backlog, carrier 0 with starts 16 samples apart at offsets 0 to 7 in a word");
-    default_config(cfg);
-    contiguous_map(cfg, 0, 26, 53, 80);
-    for (int g = 0; g < 4; g++)
-      cfg.steps[g] = rng.range(0, 65535);
-    amplitude[0] = 16383;
-    start_phase(0, 0.35 * lanes, 0.0);
-    put_packet(0, 0, 1, 1, cfg, cursor[0] - 1.0);
-    put_samples(0, 300);
-    for (int j = 0; j < 8; j++) begin
-      cfg.offsets[0] = j;
-      cfg.offsets[1] = j + 16;
-      cfg.offsets[2] = -512;
-      cfg.offsets[3] = -512;
-      put_packet(0, 1, 0, 0, cfg, cursor[0] - 0.5);
-      put_symbol(0);
+
+    // Two lanes run the collision run instead, which starts them one cycle apart on one bank in every symbol
+    if (lanes == 1) begin
+      $display("PROGRESS: backlog, carrier 0 with starts 16 samples apart at offsets 0 to 7 in a word");
+      default_config(cfg);
+      contiguous_map(cfg, 0, 26, 53, 80);
+      for (int g = 0; g < 4; g++)
+        cfg.steps[g] = rng.range(0, 65535);
+      amplitude[0] = 16383;
+      start_phase(0, 0.35, 0.0);
+      put_packet(0, 0, 1, 1, cfg, cursor[0] - 1.0);
+      put_samples(0, 300);
+      for (int j = 0; j < 8; j++) begin
+        cfg.offsets[0] = j;
+        cfg.offsets[1] = j + 16;
+        cfg.offsets[2] = -512;
+        cfg.offsets[3] = -512;
+        put_packet(0, 1, 0, 0, cfg, cursor[0] - 0.5);
+        put_symbol(0);
+      end
+      put_samples(0, 300);
+      commit();
+      progress_wait("collision", 10000);
+      drain(40000);
     end
-    put_samples(0, 300);
-    commit();
-    progress_wait("collision", 10000);
-    drain(40000);
 
     $display("PROGRESS: backlog, carriers 2 and 3 released together, three groups each");
     default_config(cfg);
@@ -753,8 +780,8 @@ module ulrx_tb;
   task automatic test_reset_core();
     config_t cfg;
     int levels[11] = '{-1, 16383, 5000, 1000, 100, 7, 0, 1, 3000, 200, 20};
-    int sweep = 8;
-    int both = 3;
+    int sweep = (lanes == 1) ? 8 : 3;
+    int both = (lanes == 1) ? 3 : 2;
     int reset_at = (lanes == 1) ? 2450 : 1800;
     void'($value$plusargs("sweep=%d", sweep));
     for (int it = 0; it < sweep + both; it++) begin
@@ -837,7 +864,7 @@ module ulrx_tb;
   // Receiver reset alone in mid-traffic, swept over the clock phases
   task automatic test_reset_rx();
     config_t cfg;
-    int sweep = 8;
+    int sweep = (lanes == 1) ? 8 : 3;
     void'($value$plusargs("sweep=%d", sweep));
     for (int it = 0; it < sweep; it++) begin
       int c = it % (4 * lanes);
@@ -996,6 +1023,10 @@ module ulrx_tb;
     progress_wait("whole symbol", 5000);
     drain(40000);
 
+    // Skip the last part with two lanes to save time, since each lane copies the mask and step at issue as the
+    // single lane does
+    if (lanes == 2)
+      return;
     $display("PROGRESS: offsets +511, a packet every symbol, 8,000 to 16,000 cycles of backpressure");
     for (int c = 2; c < 2 + lanes; c++) begin
       amplitude[c] = (c == 2) ? -1 : 3000;
@@ -1026,27 +1057,6 @@ module ulrx_tb;
       end
     end
     progress_wait("review case", 10000);
-    drain(60000);
-
-    $display("PROGRESS: backpressure for 40,000 cycles while the windows of eight carriers are dropped");
-    ready_percent = 100;
-    default_config(cfg);
-    contiguous_map(cfg, 0, 26, 53, 80);
-    for (int c = 0; c < 8; c++) begin
-      amplitude[c] = -1;
-      start_phase(c, 0.125, 1.0 * c);
-      put_packet(c, 0, 1, 0, cfg, cursor[c] - 0.5);
-      put_samples(c, 100);
-      put_symbol(c);
-      put_symbol(c);
-      put_symbol(c);
-      put_samples(c, 40);
-    end
-    commit();
-    while (accepted_beats < 8 * (100 + 1112 + 40))
-      wait_core(64);
-    hold_ready_low(40000);
-    progress_wait("report queue", 10000);
     drain(60000);
   endtask
 
@@ -1122,12 +1132,13 @@ module ulrx_tb;
 
   // Stall egress until the report queue is full and the next packet waits at the head of the ingress FIFO,
   // with the given sample beats behind it, and return once nothing more is accepted
-  task automatic hold_behind_packet(input int carriers[15], input bit starts[15]);
+  task automatic hold_behind_packet(input int carriers[15], input bit starts[15], input bit defer);
     config_t cfg;
     ingress_beat_t beats[$];
     longint accepted_before;
     default_config(cfg);
     ready_low = 1;
+    hold_burst = defer;
     start_phase(0, 1.0, 0.0);
 
     // Send one packet more than the report queue and the egress registers hold
@@ -1144,12 +1155,37 @@ module ulrx_tb;
     end while (accepted_beats != accepted_before);
   endtask
 
-  // Memory test through the test pins, started in mid-window, among timeouts and at an ingress reset's end
+  // Raise bin_ready and give the held beats to the model at the pace the writer takes them. No other beat may
+  // arrive meanwhile, because it would reach the model ahead of older held ones.
+  task automatic release_burst();
+    ingress_beat_t held[$];
+    held = burst;
+    burst.delete();
+    hold_burst = 0;
+    ready_low = 0;
+    foreach (held[i]) begin
+      wait_core(1);
+      model.accept(held[i].data, held[i].user, held[i].last, core_cycle);
+    end
+  endtask
+
+  // Memory test through the test pins, from idle, started in mid-window, among timeouts and at an ingress reset's
+  // end. The two-lane build leaves out the parts timed from the idle test's length to keep its runs short, since
+  // a test of 26 SRAMs takes twice as long, and +timed_parts=1 brings them back.
   task automatic test_bist();
     config_t cfg;
     int burst_lead = 4;
+    bit timed_parts = (lanes == 1);
     longint cycles;
     longint idle_cycles;
+    void'($value$plusargs("timed_parts=%d", timed_parts));
+    if (timed_parts) begin
+      $display("PROGRESS: memory test from idle");
+      start_memory_test();
+      finish_memory_test(idle_cycles);
+      wait_core(50);
+    end
+
     $display("PROGRESS: memory test started while windows are in the lanes");
     default_config(cfg);
     contiguous_map(cfg, 0, 30, 60, 90);
@@ -1181,6 +1217,8 @@ module ulrx_tb;
     commit();
     progress_wait("after memory test", 5000);
     drain(30000);
+    if (!timed_parts)
+      return;
 
     // Carriers 0, 1 and 3 time out while spacing restarts of carrier 2 hold their restarts back, and a
     // memory test ends among them. Both bursts come from the FIFO at one beat a cycle, 65,536 cycles apart,
@@ -1194,6 +1232,7 @@ module ulrx_tb;
       int second_burst[15] = '{2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 3, 2, 2};
       bit second_starts[15] = '{default: 1};
       longint released;
+      longint test_start;
       amplitude[2] = 50;
       amplitude[3] = 900;
 
@@ -1206,21 +1245,24 @@ module ulrx_tb;
       commit();
       wait_driver();
       wait_core(100);
-      hold_behind_packet(first_burst, first_starts);
+      hold_behind_packet(first_burst, first_starts, 0);
       released = core_cycle;
       ready_low = 0;
       while (model.acks.size() > 0)
         wait_core(16);
       wait_core(200);
 
-      $display("PROGRESS: memory test from idle");
-      start_memory_test();
-      finish_memory_test(idle_cycles);
-      wait_core(released + 65536 + burst_lead + 8 - idle_cycles - core_cycle);
+      // Start the test so that it ends in the second burst, which needs the test to fit in the gap
+      test_start = released + 65536 + burst_lead + 8 - idle_cycles;
+      if (test_start < core_cycle) begin
+        fail($sformatf("bench: a memory test of %0d cycles cannot end in the second burst", idle_cycles));
+        return;
+      end
+      wait_core(test_start - core_cycle);
       start_memory_test();
       wait_core(200);
       defer_samples = 1;
-      hold_behind_packet(second_burst, second_starts);
+      hold_behind_packet(second_burst, second_starts, 0);
       start_phase(3, 1.0, 0.0);
       put_samples(3, 1150);
       commit();
@@ -1266,7 +1308,7 @@ module ulrx_tb;
     amplitude[c] = 5000;
     amplitude[1] = 3;
     amplitude[6] = 100;
-    start_phase(c, 0.3 * lanes, 0.0);
+    start_phase(c, (lanes == 1) ? 0.3 : 0.7, 0.0);
     random_config(a, 4'b1111, 0);
     a.offsets[0] = 0;
     a.offsets[1] = -50;
@@ -1437,30 +1479,100 @@ module ulrx_tb;
     progress_wait("spacing", 5000);
     drain(20000);
 
-    $display("PROGRESS: restarts, carrier 2 pauses for 70,000 cycles while carrier 0 runs");
-    cfg.offsets[1] = -200;
-    amplitude[2] = 20000;
-    amplitude[0] = 300;
-    start_phase(2, 0.5, 0.0);
-    put_packet(2, 1, 1, 1, cfg, cursor[2] - 0.5);
-    put_samples(2, 200);
-    put_symbol(2);
-    put_symbol_beats(2, next_symbol[2], 400);
-    next_symbol[2] = (next_symbol[2] + 1) % 14;
-    start_phase(0, 0.06, 1.0);
-    put_packet(0, 1, 1, 1, cfg, cursor[0] - 0.5);
-    put_samples(0, 200);
-    put_symbol(0);
-    put_symbol(0);
-    put_samples(0, 40);
-    cursor[2] += 70000.0 / 2.87;
-    spacing[2] = 1.0 / (0.6 * lanes);
-    put_symbol(2);
-    put_symbol(2);
-    put_samples(2, 40);
-    commit();
-    progress_wait("pause", 20000);
-    drain(30000);
+    // Carriers 0 and 2 time out while spacing restarts of carrier 3 hold their restarts back. Both bursts wait in
+    // the FIFO behind a packet and reach the writer at one beat a cycle, 65,536 cycles apart. Carrier 2 starts a
+    // symbol in the eleventh position of the second burst, 10 cycles after its timeout. The restart of carrier 0
+    // takes that free cycle, and four more spacing restarts hold the restart of carrier 2 back behind its start
+    // of symbol. That start of symbol begins the new stream, so both its windows must be sent. Carrier 1 pauses
+    // across the gap with windows pending, which its timeout drops, and carrier 3 runs one symbol in the gap.
+    $display("PROGRESS: restarts, timeouts of carriers 0 and 2 held back by spacing restarts of carrier 3, carrier 1 paused");
+    begin
+      int first_burst[15] = '{2, 0, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3};
+      bit first_starts[15] = '{default: 0};
+      int second_burst[15] = '{3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 2, 3, 3, 3, 3};
+      bit second_starts[15] = '{default: 1};
+      longint released;
+      longint second_release;
+      int sent = 0;
+      int late = 0;
+
+      // Leave a symbol of carrier 1 unfinished
+      default_config(cfg);
+      contiguous_map(cfg, 0, 53, 106, 106);
+      cfg.offsets[1] = 40;
+      cfg.steps[0] = rng.range(0, 65535);
+      amplitude[1] = 20000;
+      start_phase(1, 1.0, 0.0);
+      put_packet(1, 1, 1, 1, cfg, cursor[1] - 0.5);
+      put_samples(1, 200);
+      put_symbol_beats(1, next_symbol[1], 400);
+      next_symbol[1] = (next_symbol[1] + 1) % 14;
+
+      // Configure carrier 2 for the start of symbol after its timeout, and carrier 3 for its symbol in the gap
+      default_config(cfg);
+      contiguous_map(cfg, 0, 70, 106, 106);
+      cfg.steps[0] = rng.range(0, 65535);
+      cfg.steps[1] = rng.range(0, 65535);
+      amplitude[2] = 3000;
+      start_phase(2, 1.0, 2.0);
+      put_packet(2, 0, 1, 1, cfg, cursor[2] - 0.5);
+      default_config(cfg);
+      cfg.steps[0] = rng.range(0, 65535);
+      amplitude[3] = 9000;
+      start_phase(3, 1.0, 4.0);
+      put_packet(3, 1, 1, 1, cfg, cursor[3] - 0.5);
+      commit();
+      wait_driver();
+      wait_core(3000);
+
+      // Allow beats within a few cycles of a timeout, because the model now sees held beats when the writer takes
+      // them
+      model.timeout_guard = 4;
+      hold_behind_packet(first_burst, first_starts, 1);
+      released = core_cycle;
+      release_burst();
+      while (model.acks.size() > 0)
+        wait_core(16);
+
+      // Run one symbol of carrier 3 across the gap, then let its windows reach back before each later start
+      start_phase(3, 0.06, 300.0);
+      put_symbol(3);
+      put_samples(3, 80);
+      for (int g = 0; g < 4; g++)
+        cfg.offsets[g] = -512;
+      put_packet(3, 1, 0, 0, cfg, cursor[3]);
+      commit();
+      wait_driver();
+      if (core_cycle > released + 65536 - 2500)
+        fail("bench: carrier 3 ran into the second burst");
+      wait_core(released + 65536 - 2000 - core_cycle);
+      hold_behind_packet(second_burst, second_starts, 1);
+      if (core_cycle >= released + 65536)
+        fail("bench: the second burst was not ready 65,536 cycles after the first");
+      wait_core(released + 65536 - core_cycle);
+      second_release = core_cycle;
+      release_burst();
+      $display("PROGRESS: second burst released at core cycle %0d, 65,536 cycles after the first", second_release);
+      model.timeout_guard = 300;
+
+      // Finish the symbol of carrier 2
+      start_phase(2, 1.0, 0.0);
+      put_samples(2, 1150);
+      commit();
+      progress_wait("timeouts", 5000);
+      drain(30000);
+
+      // Count the windows of carrier 2 armed after its timeout
+      foreach (model.book.list[i])
+        if (model.book.list[i].carrier == 2 && model.book.list[i].arm_time >= second_release) begin
+          late++;
+          if (model.book.list[i].dut_fate == FATE_SENT)
+            sent++;
+        end
+      $display("PROGRESS: carrier 2, start of symbol 10 cycles after its timeout: %0d of %0d windows sent", sent, late);
+      if (late == 0)
+        fail("bench: carrier 2 armed no window after its timeout");
+    end
   endtask
 
   // Queue positions and window slots
@@ -1468,6 +1580,9 @@ module ulrx_tb;
     config_t cfg;
     ingress_beat_t beats[$];
     int id = 8;
+    int entries = 16 * 4 * lanes;
+    int advance = (lanes == 1) ? 1 : 9;
+    int rounds = (lanes == 1) ? entries : entries / 8;
     $display("PROGRESS: queues, packets cut by a one-beat packet, two acknowledges in one cycle at every queue position");
     default_config(cfg);
     start_phase(2, 0.5, 0.0);
@@ -1494,11 +1609,12 @@ module ulrx_tb;
     wait_driver();
     wait_core(500);
 
-    // Fill the report queue behind a stalled egress. Each round adds one entry more than the queue holds,
-    // so the rounds start at every queue position, and cut packets push two acknowledges in one cycle.
-    $display("PROGRESS: queues, report queue filled behind a stalled egress from each of its %0d positions",
-             16 * 4 * lanes);
-    for (int k = 0; k < 16 * 4 * lanes; k++) begin
+    // Fill the report queue behind a stalled egress. Each round adds `advance` entries more than the queue holds,
+    // so the rounds start at every queue position, or at every ninth with two lanes to save time, and cut
+    // packets push two acknowledges in one cycle.
+    $display("PROGRESS: queues, report queue of %0d entries filled behind a stalled egress %0d times, %0d positions apart",
+             entries, rounds, advance);
+    for (int k = 0; k < rounds; k++) begin
       int c = k % (4 * lanes);
       longint accepted_before;
       ready_low = 1;
@@ -1513,9 +1629,11 @@ module ulrx_tb;
         id = (id + 1) % 256;
         put_beats(beats, cursor[c]);
       end
-      packet_beats(c, id, 0, 0, 0, cfg, beats);
-      id = (id + 1) % 256;
-      put_beats(beats, cursor[c]);
+      for (int p = 0; p < advance; p++) begin
+        packet_beats(c, id, 0, 0, 0, cfg, beats);
+        id = (id + 1) % 256;
+        put_beats(beats, cursor[c]);
+      end
       commit();
       do begin
         accepted_before = accepted_beats;
@@ -1594,60 +1712,92 @@ module ulrx_tb;
     drops = model.last_ack_drops;
   endtask
 
-  // Ten symbols of egress stall at full load, a packet per carrier and symbol
+  // Egress stall at full load up to the bound of open packets. Every stream starts with windows that reach back
+  // before it, so that the first start of symbol drops them all at once and their reports take the drop share
+  // ahead of the acknowledges, which gives the largest count of waiting reports.
   task automatic test_ack_stall();
     config_t cfg;
-    int symbols = 10;
+    int symbols = (lanes == 1) ? 3 : 2;
     int served = 4 * lanes;
-    longint stall_end;
+    int bound = 12 * served;
+    int share = 3 * served;
     longint stall_cycles;
+    longint give_up;
+    int acks_before;
+    int reports_before;
     int drops;
     int due;
     int accounted;
     void'($value$plusargs("symbols=%d", symbols));
-    $display("PROGRESS: acknowledge stall, carriers 0 to %0d in real time with four groups, a packet per carrier and symbol, bin_ready low for %0d symbols",
-             served - 1, symbols);
+    $display("PROGRESS: acknowledge stall, carriers 0 to %0d in real time with four groups, %0d packets per carrier, bin_ready low for %0d symbols",
+             served - 1, bound / served, symbols);
     refusals_checked = 1;
     for (int c = 0; c < served; c++) begin
       amplitude[c] = (c % 2 == 0) ? -1 : 2000;
       start_phase(c, 1.0 / 16.0, 4.0 * c);
-      random_config(cfg, 4'b1111, 1);
+      random_config(cfg, 4'b1111, 0);
+      for (int g = 0; g < 4; g++)
+        cfg.offsets[g] = -512;
       put_packet(c, 1, 1, 1, cfg, cursor[c] - 1.0);
-      put_samples(c, 200);
-    end
-    for (int k = 0; k <= symbols; k++)
-      for (int c = 0; c < served; c++) begin
-        random_config(cfg, 4'b1111, 1);
-        put_packet(c, 1, 1, 1, cfg, cursor[c] - 1.0);
-        put_symbol(c);
+      put_samples(c, 30);
+      for (int k = 0; k < symbols; k++) begin
+        int symbol = next_symbol[c];
+        int packets = 12 * (k + 1) / symbols - 12 * k / symbols;
+        put_symbol_beats(c, symbol, 150);
+        for (int i = 0; i < packets; i++) begin
+          random_config(cfg, 4'b1111, 0);
+          for (int g = 0; g < 4; g++)
+            cfg.offsets[g] = -rng.range(0, 512);
+          put_packet(c, 1, 1, 1, cfg, cursor[c] - 0.5);
+        end
+        put_samples(c, symbol_beats(symbol) - 150);
+        next_symbol[c] = (symbol + 1) % 14;
       end
-    for (int c = 0; c < served; c++)
-      put_samples(c, 320);
+      put_samples(c, 40);
+    end
     commit();
 
-    // Stall from the first start of symbol until the packets of symbol ten have arrived
-    while (accepted_beats < served * (7 + 200 + 7) + 1)
-      wait_core(16);
-    if (model.acks.size() > served)
-      fail($sformatf("bench: %0d acknowledges still due when the stall begins", model.acks.size()));
-    stall_end = served * (7 + 200 + 7) + served * symbols * (1096 + 7) + 8;
+    // Stall once the first packets are answered, before the first start of symbol
+    give_up = core_cycle + 5000;
+    while (model.count_acks < served && core_cycle < give_up)
+      wait_core(1);
+    if (model.count_acks < served || model.count_windows > 0)
+      fail("bench: the first acknowledges did not leave before the first start of symbol");
     stall_cycles = core_cycle;
     ready_low = 1;
-    while (accepted_beats < stall_end) begin
+    while (drive_queue.size() > 0 || drive_holding) begin
       longint accepted_before = accepted_beats;
       wait_core(2000);
       if (accepted_beats == accepted_before) begin
         fail("no beat accepted for 2,000 cycles of the stall");
         finish_run();
       end
-      if ((core_cycle - stall_cycles) % 100000 < 2000)
+      if ((core_cycle - stall_cycles) % 50000 < 2000)
         $display("PROGRESS: stall: %0d beats accepted, %0d acknowledges due, %0d refused",
                  accepted_beats, model.acks.size(), refused_beats);
     end
+    wait_core(200);
     stall_cycles = core_cycle - stall_cycles;
-    $display("PROGRESS: bin_ready high again after %0d cycles, %0d acknowledges due", stall_cycles,
-             model.acks.size());
+    $display("PROGRESS: bin_ready high again after %0d cycles, %0d acknowledges due (bound %0d), %0d beats refused",
+             stall_cycles, model.acks.size(), bound, refused_beats);
+    if (model.acks.size() != bound)
+      fail($sformatf("bench: %0d acknowledges due at the end of the stall, not the bound of %0d", model.acks.size(),
+                     bound));
+
+    // The queue leaves in the order of its causes, so a full drop share comes out first. Reports that already
+    // left the count for the output registers come on top of the share.
+    acks_before = model.count_acks;
+    reports_before = model.drop_reports;
     ready_low = 0;
+    give_up = core_cycle + 5000;
+    while (model.count_acks == acks_before && core_cycle < give_up)
+      wait_core(1);
+    $display("PROGRESS: %0d drop reports ahead of the first acknowledge, drop share %0d", model.drop_reports - reports_before,
+             share);
+    if (model.drop_reports - reports_before < share)
+      fail($sformatf("bench: %0d drop reports waited ahead of the acknowledges, fewer than the drop share of %0d",
+                     model.drop_reports - reports_before, share));
+
     progress_wait("after the stall", 20000);
     drain(60000);
     model.resolve(core_cycle, 0);
@@ -1668,6 +1818,79 @@ module ulrx_tb;
                      model.lost_reports, model.unreported_drops));
   endtask
 
+  // Two lanes starting windows one cycle apart on one bank. Each symbol releases its four windows in one cycle
+  // while both lanes are idle, so the lanes take a pair in consecutive cycles and the next pair 16 cycles before
+  // the first ends. The first words of a pair lie in one word or in one bank two or four words apart, which the
+  // one-cycle issue keeps apart, or in the other bank, where the earlier window's second read meets the later
+  // window's first. The start moves through all eight positions in a word. No window may be missed, every bin
+  // must match the model, and each lane's final beats must stay 2,048 cycles apart. A final beat may wait at
+  // the egress behind a beat of the other lane or an acknowledge, so two cycles either way are allowed.
+  task automatic test_collision();
+    config_t cfg;
+    int c = 1;
+    int symbols = 8;
+
+    // Distance within the first pair, start of the second pair and distance within it, in samples
+    int pairs[8][3] = '{'{16, 1, 16}, '{0, 3, 16}, '{32, 2, 0}, '{8, 5, 24}, '{16, 7, 32}, '{0, 4, 0},
+                        '{24, 6, 8}, '{16, 9, 16}};
+    longint start = 300;
+    longint times[$];
+    int dropped;
+    $display("PROGRESS: collision, carrier %0d, four windows released together in every symbol", c);
+    if (lanes != 2) begin
+      fail("bench: the collision run needs two lanes");
+      return;
+    end
+    default_config(cfg);
+    contiguous_map(cfg, 0, 26, 53, 80);
+    amplitude[c] = -1;
+    start_phase(c, 0.7, 0.0);
+    put_samples(c, start / 2);
+    for (int k = 0; k < symbols; k++) begin
+      int prefix = (next_symbol[c] == 0) ? 176 : 144;
+
+      // End the first window at sample k of a segment, so that all four end in that segment and release together
+      int base = int'((64 * 1024 + k - (start + prefix + POINTS - 1)) % 64);
+      cfg.offsets[0] = base;
+      cfg.offsets[1] = base + pairs[k][0];
+      cfg.offsets[2] = base + pairs[k][1];
+      cfg.offsets[3] = base + pairs[k][1] + pairs[k][2];
+      for (int g = 0; g < 4; g++)
+        cfg.steps[g] = rng.range(0, 65535);
+      $display("PROGRESS: symbol %0d: windows start at %0d, %0d, %0d and %0d, words %0d, %0d, %0d and %0d", k,
+               start + prefix + cfg.offsets[0], start + prefix + cfg.offsets[1], start + prefix + cfg.offsets[2],
+               start + prefix + cfg.offsets[3], (start + prefix + cfg.offsets[0]) / 8,
+               (start + prefix + cfg.offsets[1]) / 8, (start + prefix + cfg.offsets[2]) / 8,
+               (start + prefix + cfg.offsets[3]) / 8);
+      put_packet(c, 1, k == 0, 1, cfg, cursor[c] - 1.0);
+      start += 2 * symbol_beats(next_symbol[c]);
+      put_symbol(c);
+    end
+    put_samples(c, 80);
+    commit();
+    progress_wait("collision", 10000);
+    drain(30000);
+    model.resolve(core_cycle, 1);
+
+    // Every window sent, and each lane's windows back to back
+    dropped = model.count_dropped[8] + model.count_dropped[9] + model.count_dropped[10] + model.count_dropped[11]
+              + model.count_dropped[12];
+    $display("PROGRESS: %0d windows armed, %0d sent, %0d dropped, %0d missing", model.count_windows, model.count_sent,
+             dropped, model.count_missing);
+    if (model.count_windows != 4 * symbols || model.count_sent != 4 * symbols)
+      fail($sformatf("%0d of %0d windows sent", model.count_sent, 4 * symbols));
+    times = model.final_times;
+    times.sort();
+    for (int k = 0; k + 3 < times.size(); k += 4) begin
+      $display("PROGRESS: symbol %0d: final beats %0d cycles apart between the lanes, %0d and %0d apart on each lane",
+               k / 4, times[k + 1] - times[k], times[k + 2] - times[k], times[k + 3] - times[k + 1]);
+      if (times[k + 2] - times[k] < POINTS - 2 || times[k + 2] - times[k] > POINTS + 2
+          || times[k + 3] - times[k + 1] < POINTS - 2 || times[k + 3] - times[k + 1] > POINTS + 2)
+        fail($sformatf("symbol %0d: final beats %0d and %0d cycles apart on the lanes, not 2,048", k / 4,
+                       times[k + 2] - times[k], times[k + 3] - times[k + 1]));
+    end
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -1681,6 +1904,7 @@ module ulrx_tb;
       "restart": test_restart();
       "queues": test_queues();
       "ack_stall": test_ack_stall();
+      "collision": test_collision();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

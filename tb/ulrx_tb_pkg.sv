@@ -736,6 +736,9 @@ package ulrx_tb_pkg;
     bit active[8];
     longint last_beat_time[8];
     longint timeout_time[8];
+
+    // Beats closer than this to a timeout are ambiguous, because the model sees a beat when the port takes it
+    int timeout_guard;
     int unsigned samples[8][$];
     longint sample_base[8];
     int armed[8][$];
@@ -803,6 +806,7 @@ package ulrx_tb_pkg;
       foreach (count_exponent[i])
         count_exponent[i] = 0;
       last_packet_end = -100000;
+      timeout_guard = 300;
       reset_core_state();
     endfunction
 
@@ -1051,10 +1055,10 @@ package ulrx_tb_pkg;
       end
       if (carrier >= 4 * lanes)
         return;
-      if (active[carrier] && now - last_beat_time[carrier] > 65536 - 300)
+      if (active[carrier] && now - last_beat_time[carrier] > 65536 - timeout_guard)
         error($sformatf("bench: carrier %0d beat %0d cycles after the last one, too close to the timeout",
                         carrier, now - last_beat_time[carrier]));
-      if (!active[carrier] && now - timeout_time[carrier] < 300 && timeout_time[carrier] > 0)
+      if (!active[carrier] && now - timeout_time[carrier] < timeout_guard && timeout_time[carrier] > 0)
         error($sformatf("bench: carrier %0d beat too close to its timeout restart", carrier));
       active[carrier] = 1;
       last_beat_time[carrier] = now;
