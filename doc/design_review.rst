@@ -3,12 +3,14 @@ Micrometer-ULRX design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it, and then fixed. Rows 1 to 16 come from the first reading of the
-plan and rows 17 to 22 from a second reading of the fixed plan. Every fix is
+plan and rows 17 to 22 from a second reading of the fixed plan. Rows 23 to
+28 come from a reading of the two-lane plan of ``ulrx_dual`` (``LANES`` =
+2, carriers 0 to 7, 26 SRAMs) against the requirements alone. Every fix is
 part of the specification, the interface specification or the floorplan,
 clocking and power document. The runs named below are runs of the top-level
-testbench or of the layout flow. The block is built with ``LANES`` = 1 (one
-lane, carriers 0 to 3, eight banks in one row), and rows found on the
-two-lane plan say in their fix how that build meets them.
+testbench or of the layout flow. Rows 1 to 22 were found on the plan of the
+released build ``ulrx`` (``LANES`` = 1), and where they concern two lanes
+their fix says how each build meets them.
 
 .. list-table::
    :header-rows: 1
@@ -191,14 +193,13 @@ two-lane plan say in their fix how that build meets them.
      - With two lanes, two windows start on one bank one cycle apart, and
        both lanes ask that bank for their first words.
      - minor
-     - With one lane the case cannot arise. The lane takes one window per
-       2,048 cycles, so no two issues race for one bank start. For
-       ``LANES`` = 2 the rule stays in the interface specification (section
-       "Ordering and contention"): one of two windows that would start on
-       one bank in the same cycle is issued a cycle earlier.
-     - backlog run, collision part (starts 16 samples apart, offsets 0 to 7),
-       with ``+lanes=2`` on a two-lane build. Not run: the bench builds the
-       block with ``LANES`` = 1 only, so no run covers the rule.
+     - With one lane the case cannot arise, because the lane takes one
+       window per 2,048 cycles. With two lanes the interface specification
+       (section "Ordering and contention") gives the rule: lane 0's first
+       read goes first and the other lane's follows a cycle later, so a
+       streaming lane never loses an input cycle.
+     - collision run on ``ulrx_dual`` (two lanes started one cycle apart on
+       one bank in every symbol, bins against the model, no window missed)
    * - 22
      - ``bin_ready`` low for ten symbols at full load with a packet per
        carrier per symbol: 40 acknowledges fill the eight-entry report queue,
@@ -206,11 +207,71 @@ two-lane plan say in their fix how that build meets them.
        ingress FIFO waits, the FIFO fills and ``s_axis_tready`` falls for
        every carrier.
      - serious
-     - Up to 12 packets per served carrier (48) may wait for their
-       acknowledge on egress. The report queue has 16 entries per served
-       carrier (64), and drop reports are queued only while fewer than 12
-       entries wait, so within the bound configuration beats are never held.
-       A drop that finds 12 entries waiting is counted without a report.
-     - ack_stall run (``bin_ready`` low for ten symbols at full load, a
-       packet per carrier per symbol: no sample beat refused, every
-       acknowledge delivered after the stall, every drop counted)
+     - Up to 12 packets per served carrier (48 with one lane, 96 with two)
+       may wait for their acknowledge on egress. The report queue has 16
+       entries per served carrier (64 or 128), and drop reports are queued
+       only while fewer than 3 entries per served carrier wait (12 or 24), so
+       within the bound configuration beats are never held. A drop that
+       finds the share full is counted without a report.
+     - ack_stall run on both builds (``bin_ready`` low while a packet per
+       carrier per symbol arrives, until the open packets reach the bound:
+       no sample beat refused, every acknowledge and queued report delivered
+       after the stall, every drop counted)
+   * - 23
+     - ``ulrx_dual`` synthesizes to 133,134 cells in one flat level, above
+       the 110,000 cells that sign-off was judged to fit on this machine.
+     - serious
+     - Storage that the function does not need was removed (duplicated
+       factor registers, unused factor and phase bits and constant
+       carry-save bits in the multipliers), which gives 129,079 cells. A
+       hardened lane was not taken, because the block is flat by
+       requirement. The sign-off command runs on this level with fewer jobs
+       and a longer time-out, and its times are recorded.
+     - synthesis run r14 and the whole sign-off run of ``ulrx_dual``
+   * - 24
+     - The keep-out removes four bumps of the five-row map, leaving 28 VDD
+       and 18 VSS bumps. At about 245 mW each VSS bump carries 21.6 mA
+       against 15.0 mA in ``ulrx``, and lane 1's register files below the
+       keep-out draw VSS from 16 to 73 um away. Scaled from ``ulrx``, the VSS
+       drop is 18.9 mV against the 15.1 mV limit.
+     - serious
+     - PENDING_24
+     - PENDING_RUN_24
+   * - 25
+     - An ingress reset during a long ``bin_ready`` stall moves the writer up
+       to the next segment, skipping up to seven words. A kill that waits for
+       the write of exactly the lane's next word + 512 never fires, and the
+       window is sent with new samples.
+     - serious
+     - No RTL change. The deadline and overtaken tests already fire for any
+       write 512 to 65,535 words past (modulo 2^17), so the first write after
+       the skip kills the window. The specification now says so (section
+       "Windows").
+     - PENDING_RUN_25
+   * - 26
+     - A window's first word is overwritten 1,992 to 2,056 samples after its
+       release, not 2,048, so release order differs from deadline order by up
+       to 64 samples.
+     - minor
+     - Figures corrected. Deadlines are tested for every slot at each write,
+       not only at the queue head, so the order does not matter. The least
+       margin is 45,715 - 38,110 = 7,605 cycles.
+     - offsets and backlog runs (kind 8 drops against the model's range test)
+   * - 27
+     - Cell area grew 6.8 % from the floorplan to the final layout of
+       ``ulrx``. The same growth takes ``ulrx_dual`` to 64.2 % in its final
+       layout.
+     - minor
+     - None needed. The target is 63 % at RTL freeze, counted on the placed
+       netlist as for ``ulrx`` (62.8 %), and the outline is fixed there.
+     - PENDING_RUN_27
+   * - 28
+     - A memory test started while ``bin_ready`` is held low never begins,
+       because issued windows cannot leave, and the state of
+       ``s_axis_tready`` during the test was not given.
+     - minor
+     - The interface specification (section "Memory test") now says that
+       the test begins once every issued window has left, so it waits for
+       ``bin_ready``, and that sample beats are taken during the test and
+       their samples lost, since every stream restarts at its end.
+     - PENDING_RUN_28

@@ -328,7 +328,11 @@ C- test of every SRAM at the functional clock: the history banks and the
 five delay-line memories of each lane, 13 SRAMs in ``ulrx`` and 26 in
 ``ulrx_dual``. The block first stops issuing windows and lets the lanes and
 egress finish every window already issued, then tests the memories one at a
-time, and then restarts every carrier's stream. ``test_bist_done`` and
+time, and then restarts every carrier's stream. The test begins only once
+every issued window has left on egress, so it waits while ``bin_ready`` is
+held low. During the test ``s_axis_tready`` behaves as in normal operation
+and sample beats are taken, but their samples are lost, because every stream
+restarts when the test ends. ``test_bist_done`` and
 ``test_bist_fail`` fall at the start, and ``test_bist_done`` rises at the
 end. ``test_bist_fail`` and ``test_bist_fail_id`` then hold the result until
 the next start. A core reset clears all three, and they stay 0 until the
