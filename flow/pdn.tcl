@@ -21,10 +21,14 @@ set m9_span [expr {$m9_pairs * $m9_pair_pitch - ($m9_pair_pitch - 2 * $m9_width 
 if {$m9_span + 2 * $pair_gap > $bump_pitch - $bump_pad} {
   error "pdn: $m9_pairs M9 pairs take $m9_span um, more than the gap between the pads allows"
 }
+
 set m9_first [expr {$bump_x + $bump_pitch / 2.0 - $m9_span / 2.0}]
 while {$m9_first - $bump_pitch > 0} {
   set m9_first [expr {$m9_first - $bump_pitch}]
 }
+
+# Count the gaps between pad columns that hold a whole set of M9 pairs
+set m9_gaps [expr {int(floor(($x1 - $m9_first - $m9_span) / $bump_pitch)) + 1}]
 
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -34,11 +38,15 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.32 -pitch $m6_pi
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.64 -pitch $m7_pitch -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $pair_gap -pitch $m8_pitch -offset $m8_offset
 
-# Note that the grid generator keeps the VSS strap of the first M9 pair in
-# each gap only, so M9 carries five VDD straps and one VSS strap there.
-for {set pair 0} {$pair < $m9_pairs} {incr pair} {
-  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $pair_gap -pitch $bump_pitch \
-    -offset [expr {$m9_first + $m9_width / 2.0 - $core_margin + $pair * $m9_pair_pitch}]
+# Lay the M9 pairs one gap a call
+# The grid generator drops a strap that stands near a strap of the other net
+# laid by an earlier call (1.0 and 1.4 um apart both went), but checks the
+# straps of one call against each other by the spacing rule alone. With a
+# call for each pair it kept only the first pair whole in every gap, so each
+# gap's pairs are one call.
+for {set gap 0} {$gap < $m9_gaps} {incr gap} {
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $pair_gap -pitch $m9_pair_pitch \
+    -offset [expr {$m9_first + $m9_width / 2.0 - $core_margin + $gap * $bump_pitch}] -number_of_straps $m9_pairs
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -71,12 +79,29 @@ add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
 
+# Count the M9 straps of each net
+set m9_layer [$tech findLayer M9]
+foreach net_name {VDD VSS} {
+  set count 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9_layer && [$box getDY] > [$box getDX]} {
+        incr count
+      }
+    }
+  }
+  set m9_straps($net_name) $count
+}
+puts "pdn: M9 carries $m9_straps(VDD) VDD and $m9_straps(VSS) VSS straps in $m9_gaps gaps"
+if {$m9_straps(VDD) != $m9_gaps * $m9_pairs || $m9_straps(VSS) != $m9_gaps * $m9_pairs} {
+  error "pdn: M9 wants $m9_pairs straps of each net in each of $m9_gaps gaps"
+}
+
 # Draw the bump pads
 # M9 may be at most 2 um wide, so each bump lands on a slotted pad of upright
 # M9 stripes that fill its square. Every stripe joins each M8 strap of its
 # own net below by the grid's own M8 to M9 via, and through them the M9 straps.
 set m8_layer [$tech findLayer M8]
-set m9_layer [$tech findLayer M9]
 set pad_via {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
