@@ -49,7 +49,8 @@ puts [format "floorplan: cells %.0f um2 (%d flops at scan size), macros %.0f um2
 
 # Size the core
 # Utilization counts cells and macros over the core less the keep-out, at a
-# 2:1 outline. The bank rows set a floor on the width and height.
+# 2:1 outline. The bank rows, and with two lanes the lane rows east of them,
+# set a floor on the width and height.
 set site_width 0.054
 set row_height 0.270
 set bank [$db findMaster fakeram7_256x256]
@@ -64,11 +65,15 @@ foreach inst [$block getInsts] {
 }
 set carriers [expr {$bank_count / 2}]
 set pair_pitch [expr {2 * $bank_w + $bank_channel}]
+set line_w [um [[$db findMaster fakeram_256x128] getWidth]]
+set regfile_w [um [[$db findMaster fakeregfile_64x64] getWidth]]
+set stage_gap 16.0
+set lane_row_w [expr {4 * $stage_gap + 3 * $line_w + $regfile_w}]
 set needed [expr {($cell_area + $macro_area) / $core_utilization + $keepout_size * $keepout_size}]
 set core_w [expr {sqrt($needed * $die_aspect)}]
 set core_h [expr {$core_w / $die_aspect}]
 if {$carriers > 4} {
-  set least_w [expr {4 * $pair_pitch + $bank_channel + $keepout_size}]
+  set least_w [expr {4 * $pair_pitch + $lane_row_w + $stage_gap}]
   set least_h [expr {2 * $bank_h + $band_least}]
 } else {
   set least_w [expr {$carriers * $pair_pitch}]
@@ -212,58 +217,48 @@ foreach inst $macros {
 puts [format "floorplan: band from y = %.3f to %.3f um" $band_low $band_high]
 
 # Place the lane delay lines
-# Each FFT stage sits beside its own delay line, with 16 um on the line's pin
-# side for the stage's logic. With two lanes, stage 1 and its 256x128 go below
-# the keep-out, the two lanes facing one channel, and stages 2 to 5 stand in
-# the band east of the middle: lane 0 against the south row between channels
-# 2 and 3, lane 1 against the north row east of channel 3. With one lane the
-# five stand against the north edge in three columns, stage 1 just west of the
-# keep-out, stages 2 and 3 west of it and the register files westmost.
-set line_w [um [[$db findMaster fakeram_256x128] getWidth]]
-set regfile_w [um [[$db findMaster fakeregfile_64x64] getWidth]]
-set stage_gap 16.0
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {$master eq "fakeram7_256x256"} {
+# Each FFT stage sits beside its own delay line, with 16 um of its logic on
+# the line's pin side. With one lane the five stand against the north edge in
+# three columns, stage 1 just west of the keep-out, stages 2 and 3 west of it
+# and the register files westmost. With two lanes each lane's five stand in a
+# row in stage order east of the bank rows, pin edges west toward the stream
+# from the capture registers, and the two register files share the row's last
+# column. Lane 0 stands along the south edge and lane 1 one stage gap above
+# it. Lane 1's stage-1 line is taller than the room under the keep-out, so
+# the row starts west of it.
+set lane_x [expr {$row_start + 4 * $pair_pitch + $stage_gap}]
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
     continue
   }
-  if {![regexp {lane[^0-9]*(\d+)} $name -> lane]} {
-    error "floorplan: delay line $name has no lane in its name"
+  set name [$inst getName]
+  if {![regexp {lane[^0-9]*(\d+)\.u_stage(\d)} $name -> lane stage]} {
+    error "floorplan: delay line $name has no lane and stage in its name"
   }
   set height [um [[$inst getMaster] getHeight]]
-  set level [expr {$master eq "fakeram7_128x64" || ($master eq "fakeregfile_64x64" && [info exists regfile_seen($lane)]) ? 1 : 0}]
-  if {$master eq "fakeregfile_64x64"} {
-    set regfile_seen($lane) 1
-  }
-  set below 0.0
-  if {$level == 1} {
-    set below [expr {($master eq "fakeram7_128x64" ? [um [[$db findMaster fakeram_256x64] getHeight]] : $height) + 2 * $row_height}]
-  }
-  if {$carriers <= 4} {
-    set stage1_x [expr {[lindex $keepout 0] - $macro_halo - $line_w}]
-    set pair_x [expr {$stage1_x - $stage_gap - $line_w}]
-    switch -- $master {
-      fakeram_256x128   { set x $stage1_x }
-      fakeregfile_64x64 { set x [expr {$pair_x - $stage_gap - $regfile_w}] }
-      default           { set x $pair_x }
+  if {$carriers > 4} {
+    set x [expr {$lane_x + (min($stage, 4) - 1) * ($line_w + $stage_gap)}]
+    set y [expr {$lane == 0 ? $y0 : $band_low + $stage_gap}]
+    if {$stage == 5} {
+      set y [expr {$y + $height + 2 * $row_height}]
     }
-    place_on_tracks $name $x [expr {$y1 - $below - $height}] R0
+    place_on_tracks $name $x $y R0
+    set box [$inst getBBox]
+    if {[um [$box xMax]] > [lindex $keepout 0] - $macro_halo && [um [$box yMax]] > [lindex $keepout 1] - $macro_halo} {
+      error "floorplan: delay line $name reaches into the keep-out"
+    }
     continue
   }
-  if {$master eq "fakeram_256x128"} {
-    set x [expr {$x1 - 2 * $line_w - $bank_channel + $lane * ($line_w + $bank_channel)}]
-    place_on_tracks $name $x $y0 [expr {$lane == 0 ? "MY" : "R0"}]
-    continue
+  set stage1_x [expr {[lindex $keepout 0] - $macro_halo - $line_w}]
+  set pair_x [expr {$stage1_x - $stage_gap - $line_w}]
+  switch -- $stage {
+    1       { set x $stage1_x; set below 0.0 }
+    2       { set x $pair_x; set below 0.0 }
+    3       { set x $pair_x; set below [expr {[um [[$db findMaster fakeram_256x64] getHeight]] + 2 * $row_height}] }
+    4       { set x [expr {$pair_x - $stage_gap - $regfile_w}]; set below 0.0 }
+    default { set x [expr {$pair_x - $stage_gap - $regfile_w}]; set below [expr {$height + 2 * $row_height}] }
   }
-  set left [expr {$row_start + (2 + $lane) * $pair_pitch + $bank_w + $bank_channel}]
-  set column [expr {$master eq "fakeregfile_64x64" ? 1 : 0}]
-  set x [expr {$left + $stage_gap + $column * ($line_w + $stage_gap)}]
-  if {$lane == 0} {
-    place_on_tracks $name $x [expr {$band_low + $below}] R0
-  } else {
-    place_on_tracks $name $x [expr {$band_high - $below - $height - 0.1}] MX
-  }
+  place_on_tracks $name $x [expr {$y1 - $below - $height}] R0
 }
 
 # Check that every macro signal pin is on a track

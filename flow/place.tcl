@@ -66,6 +66,17 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement
+
+# Rebuild logic where sizing falls short
+# Sizing and buffering alone left the lanes' adder chains, ripple carries of
+# some 20 cells, up to 62 ps short of the clock. A repair that may also
+# rebuild their cones and swap threshold voltages met it. It runs only on a
+# miss, because rebuilt cones take the equivalence check longer.
+estimate_parasitics -placement
+if {[worst_slack -max -corner slow] < 0} {
+  repair_timing -setup
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 check_port_buffers {core_clk rx_clk}

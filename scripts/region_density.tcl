@@ -59,6 +59,7 @@ proc um {value} {
 set bank_low {}
 set bank_high {}
 set band_low {}
+set band_high {}
 set banks {}
 set obstacles {}
 foreach inst [$block getInsts] {
@@ -68,7 +69,11 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {[$master getName] ne "fakeram7_256x256" || [$box yMin] > $core_y + $dbu} {
+  if {[$master getName] ne "fakeram7_256x256"} {
+    continue
+  }
+  if {[$box yMin] > $core_y + $dbu} {
+    set band_high [expr {$band_high eq "" ? [$box yMin] : min($band_high, [$box yMin])}]
     continue
   }
   lappend banks [list [$box xMin] [$box xMax]]
@@ -98,15 +103,32 @@ if {$keep_x eq ""} {
 }
 
 # Name the regions
-set regions {bank band_west band_east strip}
+# With one bank row the band reaches the north edge and the strip below the
+# keep-out holds the egress. With two rows the band lies between them, and
+# the lanes stand east of both rows.
+if {$band_high eq ""} {
+  set regions {bank band_west band_east strip}
+  set band_high [$core yMax]
+  set rows_east [$core xMax]
+} else {
+  set regions {bank north band_west band_east lanes}
+  set rows_east $bank_high
+}
 set title(bank)       "bank row and channels"
+set title(north)      "north bank row and channels"
 set title(band_west)  "band, west of the middle"
 set title(band_east)  "band, east of the middle"
 set title(strip)      "strip below the keep-out"
-set span(bank)        [list [$core xMin] [$core yMin] [$core xMax] $band_low]
-set span(band_west)   [list [$core xMin] $band_low $middle [$core yMax]]
-set span(band_east)   [list $middle $band_low $keep_x [$core yMax]]
+set title(lanes)      "lanes, east of the rows"
+set span(bank)        [list [$core xMin] [$core yMin] $rows_east $band_low]
+set span(north)       [list [$core xMin] $band_high $rows_east [$core yMax]]
+set span(band_west)   [list [$core xMin] $band_low $middle $band_high]
+set span(band_east)   [list $middle $band_low [expr {min($keep_x, $rows_east)}] $band_high]
 set span(strip)       [list $keep_x $band_low [$core xMax] $keep_y]
+set span(lanes)       [list $rows_east [$core yMin] [$core xMax] [$core yMax]]
+if {"strip" in $regions} {
+  set span(bank) [list [$core xMin] [$core yMin] [$core xMax] $band_low]
+}
 foreach region $regions {
   set free($region) 0.0
   set cells($region) 0.0
@@ -118,7 +140,18 @@ foreach region $regions {
 
 # Name the region of a point
 proc region_of {x y} {
-  global band_low middle keep_x keep_y
+  global band_low band_high middle keep_x keep_y rows_east regions
+  if {$x >= $keep_x && $y >= $keep_y} {
+    return keepout
+  }
+  if {"lanes" in $regions} {
+    if {$x >= $rows_east} {
+      return lanes
+    }
+    if {$y >= $band_high} {
+      return north
+    }
+  }
   if {$y < $band_low} {
     return bank
   }
@@ -174,7 +207,8 @@ foreach row [$block getRows] {
     }
   }
   set cuts [lsort -integer -unique [list [$box xMin] [$box xMax] \
-    [expr {max([$box xMin], min([$box xMax], $middle))}] [expr {max([$box xMin], min([$box xMax], $keep_x))}]]]
+    [expr {max([$box xMin], min([$box xMax], $middle))}] [expr {max([$box xMin], min([$box xMax], $keep_x))}] \
+    [expr {max([$box xMin], min([$box xMax], $rows_east))}]]]
   foreach left [lrange $cuts 0 end-1] right [lrange $cuts 1 end] {
     set region [region_of [expr {($left + $right) / 2}] $centre]
     if {$region eq "keepout"} {
@@ -245,7 +279,11 @@ puts [format "%-26s %10.1f %10.1f %8d %7.1f%%" "whole core" $total_free $total_c
 
 # Report registers by unit and region
 puts ""
-puts [format "%-20s %10s %10s %10s %10s" "Registers" "bank row" "band west" "band east" "strip"]
+set header [format "%-20s" "Registers"]
+foreach region $regions {
+  append header [format " %10s" $region]
+}
+puts $header
 foreach unit [lsort $units] {
   set line [format "%-20s" $unit]
   foreach region $regions {
@@ -300,7 +338,7 @@ foreach net [$block getNets] {
       lassign $last last_x last_y
       set layer [[$decoder getLayer] getName]
       if {$y == $last_y && min($x, $last_x) < $cut && max($x, $last_x) > $cut} {
-        set key [expr {$y >= $band_low ? "band" : "bank"}]
+        set key [expr {$y < $band_low ? "bank" : ($y < $band_high ? "band" : "north")}]
         lappend found $key $key,$layer
       }
       if {$x == $last_x && min($y, $last_y) < $band_low && max($y, $last_y) > $band_low} {
@@ -328,6 +366,10 @@ if {$routed == 0} {
   puts "regions: $routed routed nets read"
   set keys [list band bank]
   set labels [list "x = $cut_um um, band" "x = $cut_um um, bank row"]
+  if {"north" in $regions} {
+    lappend keys north
+    lappend labels "x = $cut_um um, north bank row"
+  }
   set index 0
   foreach channel $channels {
     lappend keys channel$index
