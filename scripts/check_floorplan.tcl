@@ -31,7 +31,7 @@ set usable [expr {[um [$core dx]] * [um [$core dy]] - $overlap}]
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match FILLER* [$master getName]]} {
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
     continue
   }
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -50,9 +50,41 @@ if {$utilization < 100.0 * $core_utilization - 1.0 || $utilization > 100.0 * $co
 
 # Keep-out
 proc inside_keepout {box} {
+  return [overlaps_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc overlaps_keepout {left bottom right top} {
   lassign $::keepout x0 y0 x1 y1
-  return [expr {[um [$box xMax]] > $x0 + 0.001 && [um [$box xMin]] < $x1 - 0.001 &&
-                [um [$box yMax]] > $y0 + 0.001 && [um [$box yMin]] < $y1 - 0.001}]
+  return [expr {[um $right] > $x0 + 0.001 && [um $left] < $x1 - 0.001 &&
+                [um $top] > $y0 + 0.001 && [um $bottom] < $y1 - 0.001}]
+}
+
+# List the straight pieces of a routed wire
+# Each piece is its layer and end points in dbu. A via shows as a piece of
+# no length on the layer that the wire continues on.
+proc wire_pieces {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set breaks [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+  set points [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+  set pieces {}
+  set last {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in $breaks} {
+      set last {}
+      continue
+    }
+    if {$op ni $points} {
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    if {$last eq {}} {
+      set last [list $x $y]
+    }
+    lassign $last last_x last_y
+    lappend pieces [list [$decoder getLayer] [expr {min($x, $last_x)}] [expr {min($y, $last_y)}] [expr {max($x, $last_x)}] [expr {max($y, $last_y)}]]
+    set last [list $x $y]
+  }
+  return $pieces
 }
 set intruders 0
 foreach inst [$block getInsts] {
@@ -72,8 +104,8 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {[inside_keepout $shape]} {
+  foreach piece [wire_pieces $wire] {
+    if {[overlaps_keepout {*}[lrange $piece 1 end]]} {
       incr signal_shapes
     }
   }
@@ -182,16 +214,21 @@ if {$wrong_pins == 0} {
 # Macro rows and orientations
 # North banks face down (R0, MY), south banks face up (MX, R180), and the
 # part 0 bank of each carrier turns its pin edge east to its partner. Eight
-# carriers fill both rows, four only the south row.
+# carriers fill both rows, four only the south row. Delay lines stand in R0
+# with their pin edges west. With one lane they stand east of the middle,
+# with two each lane's row stands east of the bank rows in stage order.
 set bank_total 0
+set rows_east 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
     incr bank_total
+    set rows_east [expr {max($rows_east, [um [[$inst getBBox] xMax]])}]
   }
 }
 set wrong_macros 0
 set banks 0
 set lane_macros 0
+set stage_x {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![[$inst getMaster] isBlock]} {
@@ -214,15 +251,27 @@ foreach inst [$block getInsts] {
       incr wrong_macros
       miss "bank $name is $orient at y [format %.1f [um [$box yMin]]], wants $want on its row"
     }
-  } else {
-    incr lane_macros
-    set in_band [expr {[um [$box xMin]] >= $die_w / 2.0}]
-    if {$master eq "fakeram_256x128" && $bank_total > 8} {
-      set in_band [expr {[um [$box xMin]] >= $ko_x0 && [um [$box yMax]] <= $ko_y0}]
-    }
-    if {!$in_band} {
+    continue
+  }
+  incr lane_macros
+  if {![regexp {lane[^0-9]*(\d+)\.u_stage(\d)} $name -> lane stage]} {
+    incr wrong_macros
+    miss "delay line $name has no lane and stage in its name"
+    continue
+  }
+  dict set stage_x $lane $stage [um [$box xMin]]
+  set east_of [expr {$bank_total > 8 ? $rows_east : $die_w / 2.0}]
+  if {$orient ne "R0" || [um [$box xMin]] < $east_of} {
+    incr wrong_macros
+    miss "delay line $name is $orient at x [format %.1f [um [$box xMin]]], wants R0 east of x [format %.1f $east_of]"
+  }
+}
+if {$bank_total > 8} {
+  dict for {lane stages} $stage_x {
+    set order [lmap stage {1 2 3 4} {dict get $stages $stage}]
+    if {$order ne [lsort -real $order] || [dict get $stages 5] != [dict get $stages 4]} {
       incr wrong_macros
-      miss "delay line $name at x [format %.1f [um [$box xMin]]] is not east of the middle or below the keep-out"
+      miss "lane $lane delay lines stand out of stage order at x $order"
     }
   }
 }
@@ -231,7 +280,7 @@ if {$banks != 8 * $::env(LANES) || $lane_macros != 5 * $::env(LANES)} {
   miss "$banks banks and $lane_macros delay lines found"
 }
 if {$wrong_macros == 0} {
-  pass "$banks banks on their rows facing the band, $lane_macros delay lines east of the middle"
+  pass "$banks banks on their rows facing the band, $lane_macros delay lines in R0 beside their stages"
 }
 
 # Routing layers
@@ -247,8 +296,8 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+  foreach piece [wire_pieces [$net getWire]] {
+    if {[[lindex $piece 0] getRoutingLevel] > 7} {
       incr high_shapes
     }
   }
