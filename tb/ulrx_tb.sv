@@ -926,8 +926,106 @@ module ulrx_tb;
       progress_wait("packet cut by receiver reset", 5000);
       drain(20000);
     end
+
+    reset_rx_overtaken();
     if (restart_reports_after == 0)
       fail("bench: no ingress reset restarted a carrier with windows pending");
+  endtask
+
+  // Ingress reset while the lanes are stalled with windows a few words into their fetch. Groups 0 to lanes - 1
+  // fill the lanes and stall them at their first output beats, and the groups after them wait in the lanes as
+  // the victims. The stream stops inside word G, 507 words past the victims' next word, and the reset discards
+  // that partial word. The writer then goes on at word G + 8, 516 words past, so the word 512 past is never
+  // written and only a test that fires for every distance of 512 or more drops the victims.
+  task automatic reset_rx_overtaken();
+    config_t cfg;
+    int c = 2;
+    int groups = 2 * lanes;
+    int first_window = model.book.list.size();
+    int prefix;
+    int offset;
+    longint start;
+    longint s0;
+    longint next_word;
+    longint gap;
+    longint stop;
+
+    // Words from a victim's first word to its lane's next word once the lane stalls. These come from the RTL's
+    // present latencies, because the bench cannot see the fetch, and with two lanes lane 1 stops one word later.
+    int stall_lead = (lanes == 1) ? 12 : 16;
+
+    $display("PROGRESS: receiver reset while %0d lanes are stalled, writer 507 words past the waiting windows", lanes);
+
+    // Place the first word so that the victims' next word lies in the middle of a segment's eight words
+    start = model.counter[c] + 200;
+    prefix = (next_symbol[c] == 0) ? 176 : 144;
+    offset = int'((64 * 1024 + 8 * ((4 - stall_lead) & 7) - (start + prefix)) % 64);
+    s0 = start + prefix + offset;
+    next_word = s0 / 8 + stall_lead;
+    gap = next_word + 508;
+    stop = 8 * gap + 4;
+    $display("PROGRESS: windows start at sample %0d (word %0d), victims' next word about %0d, stream stops at sample %0d in word %0d",
+             s0, s0 / 8, next_word, stop, gap);
+
+    default_config(cfg);
+    for (int r = 0; r < RBS; r++)
+      cfg.map[r] = r * groups / RBS;
+    for (int g = 0; g < 4; g++) begin
+      cfg.offsets[g] = offset;
+      cfg.steps[g] = rng.range(0, 65535);
+    end
+    amplitude[c] = -1;
+    start_phase(c, 1.0, 0.0);
+    put_packet(c, 1, 1, 1, cfg, cursor[c] - 0.5);
+    put_samples(c, 100);
+    commit();
+    wait_driver();
+    while (model.acks.size() > 0)
+      wait_core(16);
+    if (model.counter[c] != start)
+      fail($sformatf("bench: carrier %0d at sample %0d before its symbol, not %0d", c, model.counter[c], start));
+
+    // Stall the egress before the first windows reach it
+    ready_low = 1;
+    start_phase(c, 1.0, 0.0);
+    put_symbol_beats(c, next_symbol[c], int'((stop - start) / 2));
+    next_symbol[c] = (next_symbol[c] + 1) % 14;
+    commit();
+    progress_wait("stalled lanes", 2000);
+    wait_core(100);
+    if (model.counter[c] != stop)
+      fail($sformatf("bench: carrier %0d stopped at sample %0d, not %0d", c, model.counter[c], stop));
+    $display("PROGRESS: last word written %0d, %0d past the victims' next word, with 4 samples of word %0d held",
+             model.counter[c] / 8 - 1, model.counter[c] / 8 - 1 - next_word, gap);
+
+    pulse_reset(0, 1, minimum_reset_ns);
+    check_ready_after_reset("receiver");
+    $display("PROGRESS: stream restarts at sample %0d, next word written %0d, %0d past the victims' next word; words %0d to %0d never written",
+             model.counter[c], model.counter[c] / 8, model.counter[c] / 8 - next_word, gap, model.counter[c] / 8 - 1);
+
+    // Write on while the lanes stay stalled, then let the first windows leave
+    start_phase(c, 1.0, 0.0);
+    put_samples(c, 400);
+    commit();
+    wait_driver();
+    wait_core(300);
+    ready_low = 0;
+    drain(30000);
+    model.resolve(core_cycle, 0);
+
+    // Check every window of the symbol: the first ones sent whole, the victims dropped as overtaken
+    for (int i = first_window; i < model.book.list.size(); i++) begin
+      window_record w = model.book.list[i];
+      string seen = (w.dut_fate == FATE_NONE) ? "no report" : model.fate_name(w.dut_fate);
+      if (w.carrier != c)
+        continue;
+      $display("PROGRESS: %s: seen %s, %0d bin beats", w.name(), seen, w.beats_seen);
+      if (w.group >= lanes && (w.dut_fate != FATE_OVERTAKEN || w.beats_seen != 0))
+        fail($sformatf("%s: seen %s with %0d bin beats, expected dropped 9 (overtaken) with none", w.name(), seen,
+                       w.beats_seen));
+      if (w.group < lanes && w.dut_fate != FATE_SENT)
+        fail($sformatf("%s: seen %s, expected sent", w.name(), seen));
+    end
   endtask
 
   // Egress backpressure
@@ -1186,7 +1284,11 @@ module ulrx_tb;
       wait_core(50);
     end
 
-    $display("PROGRESS: memory test started while windows are in the lanes");
+    // Start the test while bin_ready is low and the lanes hold windows. The test must wait until those windows
+    // have left whole, and then run all its operations. Sample beats offered while it runs are taken and lost, so
+    // the next part finds the stream starting from sample 0. They carry no start of symbol, because its spacing
+    // restart would drop the queued windows that must still wait in the queue when the test ends.
+    $display("PROGRESS: memory test started while bin_ready is low with windows in the lanes");
     default_config(cfg);
     contiguous_map(cfg, 0, 30, 60, 90);
     for (int g = 0; g < 4; g++)
@@ -1200,8 +1302,56 @@ module ulrx_tb;
     commit();
     wait_driver();
     wait_core(1200);
+    ready_low = 1;
     start_memory_test();
-    finish_memory_test(cycles);
+    begin
+      longint march_cycles = 10 * lanes * (8 * 256 + 256 + 256 + 128 + 64 + 64);
+      int finals_before = model.final_times.size();
+      longint released;
+      longint last_final;
+      longint give_up;
+
+      // Hold the egress for longer than the lanes need to fill their queues. The flags fall once the start has
+      // passed its synchronizer.
+      wait_core(20);
+      repeat (4000) begin
+        wait_core(1);
+        if (test_bist_done !== 1'b0)
+          fail($sformatf("test_bist_done is %b while bin_ready is low with windows in the lanes", test_bist_done));
+      end
+      ready_low = 0;
+      released = core_cycle;
+      give_up = core_cycle + 20000;
+      while (model.final_times.size() - finals_before < lanes && !bist_done_seen && core_cycle < give_up)
+        wait_core(1);
+      if (model.final_times.size() - finals_before < lanes)
+        fail($sformatf("%0d of the %0d windows in the lanes left before the memory test ended",
+                       model.final_times.size() - finals_before, lanes));
+      last_final = model.final_times[model.final_times.size() - 1];
+      $display("PROGRESS: bin_ready high at core cycle %0d, last window left at %0d", released, last_final);
+
+      // Offer samples while the test runs, and require every beat to be taken
+      wait_core(200);
+      refusals_checked = 1;
+      start_phase(0, 1.0, 0.0);
+      put_samples(0, 400);
+      commit();
+      wait_driver();
+      refusals_checked = 0;
+      if (bist_done_seen)
+        fail("bench: the memory test ended before its sample beats were all offered");
+      $display("PROGRESS: 400 sample beats taken during the memory test, %0d refused", refused_beats);
+
+      finish_memory_test(cycles);
+      $display("PROGRESS: memory test done %0d cycles after the last window left, at least %0d needed",
+               bist_done_cycle - last_final, march_cycles);
+      if (bist_done_cycle - last_final < march_cycles)
+        fail($sformatf("memory test done %0d cycles after the last window left, too soon for %0d operations",
+                       bist_done_cycle - last_final, march_cycles));
+      if (model.final_times.size() - finals_before != lanes)
+        fail($sformatf("%0d final beats since the memory test was started, expected %0d",
+                       model.final_times.size() - finals_before, lanes));
+    end
     wait_core(50);
 
     $display("PROGRESS: traffic after the memory test, a window before the stream start");
