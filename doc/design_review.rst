@@ -247,7 +247,9 @@ their fix says how each build meets them.
        write 512 to 65,535 words past (modulo 2^17), so the first write after
        the skip kills the window. The specification now says so (section
        "Windows").
-     - PENDING_RUN_25
+     - reset_rx run on both builds (lanes stalled 507 words behind the
+       writer, ``rx_rst_n`` alone, the writer skips the 512th word: kind 9
+       reported, no bin of the window sent)
    * - 26
      - A window's first word is overwritten 1,992 to 2,056 samples after its
        release, not 2,048, so release order differs from deadline order by up
@@ -274,4 +276,6 @@ their fix says how each build meets them.
        the test begins once every issued window has left, so it waits for
        ``bin_ready``, and that sample beats are taken during the test and
        their samples lost, since every stream restarts at its end.
-     - PENDING_RUN_28
+     - bist run on both builds (start with ``bin_ready`` low and a window in
+       each lane: the test waits, the windows leave whole, the test passes,
+       400 beats taken during it and no window built from them)
