@@ -6,11 +6,22 @@ run_hook eco
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_for_timing 5_eco_before
+
+# Read the constraints again on the extracted wires
+# A port budget counts from the register nearest the mean clock arrival,
+# picked when the constraints are read. Picked on unextracted wires, it stood
+# up to 11 ps later than the one sign-off picks, and hid hold misses at the
+# scan chain heads.
+read_func_mode
+set_mode shift
+read_sdc $shift_sdc_file
+set_mode func
 report_stage 5_eco_before
 
 # Mend what the extracted wires show
-# Hold is judged in both modes. Only ends that miss are repaired, without the
-# hold margin of the tree stage, so a clean route passes through unchanged.
+# Hold is judged in both modes, with the tree stage's margin. This flow still
+# reads hold about 2 ps better than sign-off between registers and up to 5 ps
+# better at the scan chain heads, so ends that only just meet are padded too.
 # Only new and resized cells move.
 # Nets whose pins changed lose their wires and are routed again from the
 # incremental global route.
@@ -32,8 +43,8 @@ if {[worst_slack -max -corner slow] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_cell_moves
 }
 set hold [tcl::mathfunc::min {*}[lmap scene {fast shift_slow shift_fast} {worst_slack -min -scene $scene}]]
-if {$hold < 0} {
-  repair_timing -hold
+if {$hold < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_cell_moves
 }
 
 detailed_placement

@@ -47,5 +47,13 @@ write_verilog -include_pwr_gnd $build/6_final_pg.v
 write_sdc $build/6_final.sdc
 
 extract_for_timing 6_final
+
+# Read the constraints again on the extracted wires
+# The port budgets' reference registers are then picked as sign-off picks
+# them.
+read_func_mode
+set_mode shift
+read_sdc $shift_sdc_file
+set_mode func
 report_stage 6_final
 check_port_buffers
