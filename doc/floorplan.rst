@@ -15,21 +15,26 @@ east.
 
 The two-lane build ``ulrx_dual`` (``LANES`` = 2) has two rows of eight
 banks, carriers 0 to 3 along the north edge and 4 to 7 along the south edge,
-and the crossbar converges on the capture registers at the middle of the
-band between them. Each lane's five SRAMs stand in a row in stage order east
-of the bank rows, lane 0 along the south edge and lane 1 in the band above
-it, and the egress logic shares the region below the keep-out with the
-lanes' later stages. In both builds the power grid is drawn from the
-package's bump map on M9 down to the cell rails.
+with the band between them. The crossbar converges on the capture registers
+of both lanes, which are placed around channel 2 of the south row and the
+band above it. Each lane's five SRAMs stand in one row in stage order east of
+the bank rows, lane 0 along the south edge and lane 1 above it, and the
+egress logic shares the region below the keep-out with the lanes' later
+stages. In both builds the power grid is drawn from the package's bump map on
+M9 down to the cell rails.
 
-Every figure of ``ulrx`` names the run that gave it (records in "Runs"):
-run r07 for the layout, its flow and its sign-off run, and runs r04 and r06
-for power and IR drop. ``ulrx_dual`` has no layout yet. Its outline, macro
-positions and bump map are derived below from its first synthesis by the
-rules of the floorplan and grid scripts, and they stand until its first
-layout measures them. SS is the kit's 0.63 V, 100 C corner and FF its
-0.77 V, 0 C corner. Timing includes 5 % OCV and 10 % on the SRAMs, whose
-views are typical only, so figures that rest on an SRAM's timing or power are
+Every figure names the run that gave it (records in "Runs"). The figures of
+``ulrx`` come from runs r04 to r12, the last of which made the released
+layout. That layout's grid predates the M9 fix described under "Power grid",
+and its figures stand until the released build is signed off again.
+``ulrx_dual`` was laid out in run r15, and run r16 was its first whole
+sign-off run, on the same layout. It is not signed off. Its static drop
+failed on both rails in run r16, and the hold repair described under "Scan"
+has been checked by the sign-off slack check only. Its sizes are derived
+below by the rules of the floorplan and grid scripts and then given as
+measured. SS is the kit's 0.63 V, 100 C corner and FF its 0.77 V, 0 C
+corner. Timing includes 5 % OCV and 10 % on the SRAMs, whose views are
+typical only, so figures that rest on an SRAM's timing or power are
 estimates and are marked as such. Positions are given in um from the core's
 lower-left corner, and bumps from the die's. The core starts 1.08 um inside
 the die on every side.
@@ -79,41 +84,55 @@ row. At this outline 63 % would take 12,970 um2 of cells, 115 um2 more than
 the layout holds (0.63 x 60,714.5 um2 less the SRAMs), and a smaller core
 would lose the row.
 
-The same rules give the outline of ``ulrx_dual`` from its first synthesis
-(133,134 cells, 35,030 registers). Synthesis reports 70,783.4 um2 of cells
-and macros with the macros at their Liberty areas (49,763.2 um2), whereas the
-floorplan step counts them at their LEF sizes. The step asks for the core
-area as cells and macros over 0.63 plus the whole 80 x 80 um keep-out.
+The same rules give the outline of ``ulrx_dual``. In run r15 (RTL of commit
+``24651e9``, 128,284 cells at synthesis) the floorplan step counted
+23,021 um2 of cells with flops at scan size and the macros at their LEF
+sizes. The step asks for the core area as cells and macros over 0.63 plus
+the whole 80 x 80 um keep-out.
 
-=========================  =======================================  ==================
+=========================  =======================================  ===================
 Item                       Derivation                               Value
-=========================  =======================================  ==================
-cells                      70,783.4 - 49,763.2 um2                  21,020.2 um2
-flops at scan size         35,030 x 0.0729 um2 (SDFHx1 over         + 2,553.7 um2
-                           DFFHQNx1, 1.35 and 1.08 um wide)
+=========================  =======================================  ===================
+cells, flops at scan size                                           23,021 um2
 macros                     16 x 2,793.0 + 2 x 2,936.0 um2           50,560.1 um2
-cells and macros                                                    74,133.9 um2
-area asked for             74,133.9 / 0.63 + 80 x 80 um2            124,072.9 um2
-core at 2:1                width sqrt(2 x 124,072.9)                498.14 x 249.07 um
+cells and macros                                                    73,581.1 um2
+area asked for             73,581.1 / 0.63 + 80 x 80 um2            123,195.4 um2
+core at 2:1                width sqrt(2 x 123,195.4)                496.38 x 248.19 um
 floors                     4 x 86.5 + 122.5 + 16 wide,              484.5 x 235 um
                            2 x 84 + 67 high
-core on sites and rows     rounded up to 0.054 and 0.27 um          498.15 x 249.21 um
-die                        core + 2 x 1.08 um                       500.31 x 251.37 um
+core on sites and rows     rounded up to 0.054 and 0.27 um          496.422 x 248.400 um
+die                        core + 2 x 1.08 um                       498.582 x 250.560 um
 keep-out within the core   78.92 x 78.92 um                         6,228.4 um2
-utilization                74,133.9 / (124,144.0 - 6,228.4)         62.9 %
-=========================  =======================================  ==================
+core less the keep-out     123,311.2 - 6,228.4 um2                  117,082.8 um2
+utilization                73,581.1 / 117,082.8                     62.8 %
+=========================  =======================================  ===================
 
 A lane's macros take 2,936.0 um2: 1,404.5 for the 256x128, 702.2 for the
 256x64, 361.2 for the 128x64 and 2 x 234.1 for the register files. The
 width floor is four bank pairs, a lane row of 122.5 um (four stage gaps,
 three 16.72 um SRAMs and a register file) and a stage gap, and the height
-floor two bank rows and the 67 um band. The area sets both sides. The die height
-keeps five bump rows, whose pads reach y = 235 um, and a sixth row would need
-285 um. Utilization falls 0.1 points short of 63 % because the step counts
-the whole keep-out while 78.92 x 78.92 um of it lies in the core, and because
-the sides are rounded up. The band between the rows is
-249.21 - 2 x 84 = 81.21 um high. These figures rest on the first synthesis,
-and the first layout of ``ulrx_dual`` replaces them with its own.
+floor two bank rows and the 67 um band. The area sets both sides. The die
+height keeps five bump rows, whose pads reach y = 235 um, and a sixth row
+would need 285 um. Utilization falls short of 63 % because the step counts
+the whole keep-out while 78.92 x 78.92 um of it lies in the core, and
+because the sides are rounded up. The band between the rows is
+164.38 - 84 = 80.4 um high.
+
+The layout of run r15 fills the outline as follows. The flow counts taps
+and leaves out fill and decoupling cells, and the layout figures of run r16
+count by their own rule.
+
+===================================  ===========  ======
+Stage                                Utilization  Run
+===================================  ===========  ======
+floorplan                            62.8 %       r15
+placed                               64.3 %       r15
+final, by the flow                   65.2 %       r15
+final, by the layout figures         64.9 %       r16
+===================================  ===========  ======
+
+The final layout has 154,443 cells, of which 17,405 (11.3 %) are SLVT, by
+the layout figures of run r16.
 
 Macro placement
 ---------------
@@ -171,13 +190,12 @@ channel 3 and the strip. Only the sample stream (32 bits, exponent and
 valid) travels from the funnel to stage 1.
 
 In ``ulrx_dual`` the two rows start at the core's west edge and end at
-x = 346, 73.2 um short of the keep-out, which starts at x = 419.23 and
-y = 170.29. Column j holds carrier j in the north row and carrier j + 4 in
-the south row. North banks stand at y = 165.21 in MY (p0) and R0 (p1), and
+x = 346, 71.5 um short of the keep-out, which starts at x = 417.50 and
+y = 169.48. Column j holds carrier j in the north row and carrier j + 4 in
+the south row. North banks stand at y = 164.38 in MY (p0) and R0 (p1), and
 south banks at y = 0 in R180 and MX, so every pin edge faces its channel and
-every read output faces the band. The positions below are those that the
-script computes, before each macro moves onto its M4 tracks (less than
-0.05 um).
+every read output faces the band. The positions below are those of the
+layout of run r15, after each macro has moved onto its M4 tracks.
 
 ========  ==========  =============  =============  ==================
 Column    Carriers    Bank p0 (x)    Bank p1 (x)    Channel (x, um)
@@ -191,23 +209,24 @@ Column    Carriers    Bank p0 (x)    Bank p1 (x)    Channel (x, um)
 =====================  ====================  ====================
 Delay line             Lane 0 (x, y)         Lane 1 (x, y)
 =====================  ====================  ====================
-stage 1, 256x128       (362.00, 0)           (362.00, 100.00)
-stage 2, 256x64        (394.72, 0)           (394.72, 100.00)
-stage 3, 128x64        (427.44, 0)           (427.44, 100.00)
-stage 4, 64x64 RF      (460.16, 0)           (460.16, 100.00)
-stage 5, 64x64 RF      (460.16, 28.54)       (460.16, 128.54)
+stage 1, 256x128       (362.00, 0.02)        (362.00, 99.96)
+stage 2, 256x64        (394.72, 0.02)        (394.72, 99.96)
+stage 3, 128x64        (427.44, 0.02)        (427.44, 99.96)
+stage 4, 64x64 RF      (460.16, 0.02)        (460.16, 99.96)
+stage 5, 64x64 RF      (460.16, 28.54)       (460.16, 128.52)
 =====================  ====================  ====================
 
 All ten stand in R0 with their pin edges west, toward the stream that comes
 from the capture registers, and every pin edge faces 16 um of cells for its
-stage. The register files share the last column of their row. Lane 0's row
-continues the south bank row along the south edge, and lane 1's stands 16 um
-above the band's lower edge. Lane 1's stage-1 SRAM is 84 um high, more than
-the 70.3 um under the keep-out, and its row puts it and stage 2 west of the
-keep-out's edge. Stages 3 to 5 of both lanes stand below the keep-out. The
-sample stream crosses about 180 um from the capture registers at the middle
-(x = 173) to stage 1, and each stage hands its samples about 33 um east to
-the next.
+stage. The register files are stacked in the last column of their row.
+Lane 0's row continues the south bank row along the south edge, and lane 1's
+stands 16 um above the band's lower edge. Lane 1's stage-1 SRAM is 84 um
+high, more than the 69.5 um under the keep-out, so its row puts it and
+stage 2 west of the keep-out's edge. Stages 3 to 5 of both lanes stand below
+the keep-out. The placer put the capture registers of both lanes at about
+x 196 to 248 and y 52 to 131, around channel 2 of the south row and the band
+above it. The sample stream therefore runs about 115 to 165 um east to
+stage 1, and each stage hands its samples about 33 um east to the next.
 
 The flow sets no region fence, so the placer spreads the units over the band
 and into the channels. ``scripts/region_density.tcl`` measures how full each
@@ -277,11 +296,11 @@ blocked too.
    * - ``s_axis_*``, ``rx_clk``, ``rx_rst_n``
      - 78
      - west, within the band
-     - west, within the band (y 86 to 163.2)
+     - west, within the band (y 86 to 162.4)
    * - ``bin_*``
      - 165
      - east, below the keep-out and beside the bank row (y 2 to 102)
-     - east, beside the band below the keep-out (y 86 to 168.3)
+     - east, beside the band below the keep-out (y 86 to 167.5)
    * - ``core_clk``, ``core_rst_n``, ``test_mode``, ``test_scan_en``, ``test_bist_*``
      - 12
      - south, in channel 2
@@ -294,9 +313,12 @@ blocked too.
 In ``ulrx`` the strip below the keep-out is too short for all the ``bin_*``
 pins. In run r07, 136 of them stand beside the strip and 29 beside the bank
 row's east end (y 72.9 to 84), whose wires rise to the strip on M3, M5 and M7
-through the 9.84 um gap at the row's east end. In ``ulrx_dual`` the east edge
-beside the band below the keep-out is 82 um long, against the 30 um that the
-165 pins take in run r12.
+through the 9.84 um gap at the row's east end.
+
+In ``ulrx_dual`` the layout of run r15 places the ingress pins at y 88.0 to
+109.1, with ``rx_clk`` at y = 95.80, and the egress pins at y 147.0 to
+167.5, at the top of their span. ``core_clk`` and ``core_rst_n`` stand at
+x = 224.82 and 207.25 in channel 2 of the south row.
 
 Channels and tracks
 -------------------
@@ -349,8 +371,9 @@ In ``ulrx_dual`` every channel carries the first level of both lanes' trees,
 512 nets up into the band, and each half of the array brings 512 crossbar
 nets to the middle, 256 a lane. The south row's channels 1 and 3 also carry
 the scan pins, and channel 2 the clock, reset and test pins. These counts
-follow from the RTL and the pin placement. The routed counts wait for the
-first layout of ``ulrx_dual``.
+follow from the RTL and the pin placement. In run r15 global routing left
+237 edges over capacity and detailed routing ended with no violation, but
+the nets across each channel and cut were not counted.
 
 One-cycle history read
 ----------------------
@@ -408,16 +431,15 @@ capture register therefore starts at the select register
 r07 (97.8 ps in the session), less than any read from a bank. That path
 crosses no SRAM.
 
-The budget holds for ``ulrx_dual`` too, but its read crosses one more level
-over a longer route. The north and south pairs of a column join in the band,
-the end columns' channels lie 120 to 140 um from the capture registers at
-x = 173, and a row's read outputs lie 40 to 80 um from the middle of the
-band. In ``ulrx`` the worst read took 283.8 ps of the 385 ps over 84 um of
-wire, which leaves about 100 ps for the added level and wire. Every bank
-output in ``ulrx_dual`` also drives the first level of both lanes' trees,
-and each lane's selects reach as far. Time the reads and the selects into
-both capture registers of its first placed layout in a static timing session
-as above, because the sign-off path report may show no read from a bank.
+The same budget applies to ``ulrx_dual``, but its read crosses one more
+level over a longer route. The north and south pairs of a column join in the
+band, and every bank output also drives the first level of both lanes'
+trees. Over every read from a bank into both capture registers, the flow's
+timing of run r15 gives the worst as ``g_upper_banks.u_bank_c4_p1`` to
+``u_lane0.u_reader.capture``, with 16.9 ps of slack at SS (an estimate).
+That bank stands at the west end of the south row, the farthest from the
+capture registers, and the tree clocks it 113 ps after the capture register
+instead of ahead of it (section "SRAM clock advance").
 
 SRAM clock advance
 ------------------
@@ -472,6 +494,17 @@ least 24.6 ps of hold slack at FF (the stage-1 SRAM's address bit 6). That
 figure rests on the typical view's hold time and is an estimate. On the
 worst read path the SRAM is clocked 14.3 ps after the capture register, so
 the advance gains that read nothing.
+
+In ``ulrx_dual`` the tree is deeper. The layout figures of run r16 put the
+30 SRAM clock pins at 239.3 to 448.5 ps at SS (mean 346.5 ps) against a
+register mean of 380.2 ps, a mean advance of 33.7 ps, and the latest pin
+68.3 ps after the register mean. With the measured insertion (380.2 ps at
+SS, 238.1 ps at FF) the clock OCV term becomes 38 and 24 ps, and the least
+advance of the estimate about 35 ps at SS and 50 ps at FF. On the worst read
+the tree clocks ``g_upper_banks.u_bank_c4_p1`` 113 ps after its capture
+register (an estimate on the typical view), so that read loses the advance
+and 113 ps more. The sign-off slack check includes every SRAM input and
+passed after the ECO change described under "Scan".
 
 Clock structure
 ---------------
@@ -540,14 +573,25 @@ together are the block's 19,201 registers.
 
 ``ulrx_dual`` uses the same tree steps and settings, with ``core_clk`` in
 channel 2 of the south row and ``rx_clk`` on the west edge within the band.
-Its first synthesis has 35,030 registers, so the ``core_clk`` tree drives
-about 33,700 once the ``rx_clk`` domain's 1,300 or so are set apart, nearly
-twice the 17,910 of ``ulrx``. All 30 SRAM clock pins hang two buffer levels
-ahead of the nearest register leaf, each buffer on the nearest M5 strap
-beside its macro, as in ``ulrx``. The advance window of the previous section
-takes an insertion delay of 280 ps at SS and 160 ps at FF. A deeper tree
-raises the clock OCV term and with it the least advance, so work the window
-out again from the insertion delay of its first layout.
+All 30 SRAM clock pins hang two buffer levels ahead of the nearest register
+leaf, each buffer on the nearest M5 strap beside its macro, as in ``ulrx``.
+The layout figures of run r16, on the layout of run r15, give:
+
+============================================  ================  ===============
+Figure (ps)                                   SS                FF
+============================================  ================  ===============
+``core_clk`` registers, mean arrival          380.2             238.1
+``core_clk`` skew at the registers            98.7              41.1
+SRAM clock pins (30), arrival                 239.3 to 448.5    not recorded
+SRAM clock pins, mean arrival                 346.5             not recorded
+``core_clk`` worst clock-pin slew             46.5 (SRAM)       not recorded
+``rx_clk`` skew at the registers              17.9              not recorded
+============================================  ================  ===============
+
+The worst slew is at the clock pin of ``g_upper_banks.u_bank_c4_p1``. The
+``core_clk`` registers spread over 98.7 ps at SS, more than three times the
+30 ps that the builder was given and against 36.6 ps in ``ulrx``. The cause
+was not analysed.
 
 Scan
 ----
@@ -556,16 +600,38 @@ There are 32 chains. Chain 0 holds the ``rx_clk`` flops and chains 1 to 31
 the ``core_clk`` flops, so no chain crosses a domain. The chains are stitched
 by placement after a first global placement. Their pins are split between
 channels 1 and 2 on the south edge in ``ulrx``, and between channels 1 and 3
-of the south row in ``ulrx_dual``. In run r07 chain 0 holds 1,284 flops and
-each other chain 551 or 552, so chain 0 sets the shift length. In
-``ulrx_dual`` the ``core_clk`` chains hold about 33,700 / 31 = 1,090 flops
-each by the synthesis count, so chain 0 still sets it. Every scan input feeds its chain
-through a kept HB2xp67 delay cell after its port buffer, in both builds,
-because a chain head on a late branch of the tree missed hold in shift when
-the scan input's budget counts from the mean clock arrival (run r08). The 16
-synchronizer stages stay off the chains. ``test_scan_en`` gets a buffer tree
-of its own, at most 24 loads a buffer, which in run r07 has 1,092 buffers in
-three levels.
+of the south row in ``ulrx_dual``. Chain 0 sets the shift length in both
+builds:
+
+==============  ======================  ==================  ======
+Build           Chain 0 (``rx_clk``)    Chains 1 to 31      Run
+==============  ======================  ==================  ======
+``ulrx``        1,284 flops             551 or 552 flops    r07
+``ulrx_dual``   1,284 flops             1,064 flops each    r16
+==============  ======================  ==================  ======
+
+Every scan input feeds its chain through a kept HB2xp67 delay cell after its
+port buffer, in both builds, because a chain head on a late branch of the
+tree missed hold in shift when the scan input's budget counts from the mean
+clock arrival (run r08). The 16 synchronizer stages stay off the chains.
+``test_scan_en`` gets a buffer tree of its own, at most 24 loads a buffer,
+which in run r07 has 1,092 buffers in three levels.
+
+A port budget counts from the register nearest the mean clock arrival, which
+is picked when the constraints are read. Up to run r16 the flow picked it on
+unextracted wires, up to 11 ps later than the register that sign-off picks,
+and the layout of run r15 missed hold at the chain heads by 4.9 ps in shift
+at FF (``test_scan_in[10]`` to ``u_writer.w_data[173]``). The ECO stage now
+reads the constraints again on the extracted wires and repairs hold to a
+5 ps margin in both modes. With that change only the sign-off slack check
+was run:
+
+==============  ================  ===============  ====================
+Build           Setup, SS         Hold             Hold buffers added
+==============  ================  ===============  ====================
+``ulrx``        +10.8 ps          +8.6 ps          not recorded
+``ulrx_dual``   +0.4 ps           +7.2 ps          5,824
+==============  ================  ===============  ====================
 
 Bumps
 -----
@@ -593,9 +659,8 @@ keeps VSS from the bump at (325, 75) just below it, but draws VDD from
 (325, 25) and, through the M9 straps that cross the keep-out, from
 (275, 125), each about 60 um away.
 
-The die of ``ulrx_dual`` (500.31 x 251.37 um, from its first synthesis)
-holds five rows of ten columns, and its keep-out starts at x = 420.31 and
-y = 171.37 on the die:
+The die of ``ulrx_dual`` (498.582 x 250.560 um) holds five rows of ten
+columns, and its keep-out starts at x = 418.58 and y = 170.56 on the die:
 
 =======  ======  ==============================================  =========
 Row      Net     Columns (x, um)                                 Bumps
@@ -607,11 +672,13 @@ y = 175  VSS     25 to 375, (425, 175) and (475, 175) absent     8
 y = 225  VDD     25 to 375, (425, 225) and (475, 225) absent     8
 =======  ======  ==============================================  =========
 
-That gives 28 VDD and 18 VSS bumps. Below the keep-out the region keeps its
-VDD bumps at y = 25 and 125, but its only VSS bumps are those at y = 75,
-whose pads end about 86 um below the keep-out's lower edge. The upper part of
-the region draws VSS from them and, along M8, from the pad at (375, 175) west
-of the keep-out.
+That gives 28 VDD and 18 VSS bumps. The lanes' region east of the bank rows
+has seven VDD bumps but only four VSS bumps: (375, 75), (425, 75), (475, 75)
+and (375, 175). Below the keep-out the region keeps its VDD bumps at y = 25
+and 125, but its only VSS bumps are those at y = 75, whose pads end about
+86 um below the keep-out's lower edge. The upper part of the region draws
+VSS from them and, along M8, from the pad at (375, 175) west of the
+keep-out. Run r16 measured the drop there (section "IR budget").
 
 Power grid
 ----------
@@ -639,22 +706,19 @@ M2/M1  rails       0.018 um on every cell row            0.27 um
 
 Each pad stripe lands on several M8 straps of its own net, so the current
 leaves the pad over its whole width, and the M9 straps between the pad
-columns carry it along the die. The grid generator drops a strap that
-stands near a strap of the other net from an earlier call, so the script
-lays the five pairs of each gap in one call and stops unless every pair
-stands whole. In the layouts of runs r07 to r12, laid a pair a call, the
-generator kept only the VSS strap of the first pair in each gap, and M9
-carried 35 VDD and 7 VSS straps (read from the DEF of run r07). VSS drew its
-current mostly through the dense M8 pairs there, and its drop stayed below
-that of VDD. The SRAMs connect through their M4 supply pins to the M5
-straps, which are wider and denser over the banks and delay lines because no
-signal needs M5 there. The register files get their own denser M6 and a
-connection from M6 to M7, because their 2 mW each (the specification's
-estimate) enter through a narrow footprint. In the channels and the band M5
-is narrow, to leave its tracks to the crossbar. The via arrays between M6 and
-M7 and between M8 and M9 are given a cut pitch of their own, because the grid
-generator's default via spacing between M6 and M7 breaks the deck's rule for
-V6.
+columns carry it along the die. The grid generator drops a strap that stands
+within about 1.4 um of a strap of the other net laid by an earlier call, but
+never checks the straps of one call against each other. The script therefore
+lays the five pairs of each gap in one call, counts the M9 straps of each
+net afterwards and stops when a rail is short. The SRAMs connect through
+their M4 supply pins to the M5 straps, which are wider and denser over the
+banks and delay lines because no signal needs M5 there. The register files
+get their own denser M6 and a connection from M6 to M7, because their 2 mW
+each (the specification's estimate) enter through a narrow footprint. In the
+channels and the band M5 is narrow, to leave its tracks to the crossbar. The
+via arrays between M6 and M7 and between M8 and M9 are given a cut pitch of
+their own, because the grid generator's default via spacing between M6 and
+M7 breaks the deck's rule for V6.
 
 The first grid (M9 one 1.6 um pair every 50 um, M8 1.6 um every 25 um, M7
 0.544 um every 10 um) dropped 9.5 % on VDD and 7.3 % on VSS in run r04. The
@@ -664,13 +728,33 @@ VDD row at y = 125. Denser M5 made no difference. M7 is 0.64 um every 4 um,
 because M7 may be no wider than 0.64 um. M7 power takes about a third of
 the layer, against a tenth in the first grid.
 
+The released layouts (runs r07 to r12) were laid a pair a call, so only the
+first pair of each gap survived whole and M9 carried 35 VDD and 7 VSS
+straps. VSS drew its current mostly through the dense M8 pairs, and the
+figures of ``ulrx`` in this document were measured on that grid. With the
+straps laid a gap a call, M9 carries 35 VDD and 35 VSS straps on the
+one-lane die and 45 of each on the two-lane die. Run r15 measured the
+one-lane drop with the fix (sign-off checks grid, ir, power, routing and drc
+only):
+
+================================  ============  ==========  ==========
+One-lane layout                   M9 VDD/VSS    VDD drop    VSS drop
+================================  ============  ==========  ==========
+run r12, released                 35 / 7        2.03 %      2.09 %
+RTL of run r12, grid fixed        35 / 35       2.03 %      2.02 %
+RTL of commit ``24651e9``         35 / 35       2.06 %      2.14 %
+================================  ============  ==========  ==========
+
+The VSS drop hardly moves, because the current per pad and the distance from
+the pad set it more than the M9 straps do.
+
 Only the M8 and M9 straps cross the keep-out, and they have no via to M7
 there. In ``ulrx`` the dense M8 pairs also run through the strip below the
 keep-out, so no added strap is needed there.
 
-``ulrx_dual`` takes the same grid script. By its rules M9 carries five VDD
-and five VSS straps in each of the nine gaps that hold a whole set, 45 of
-each net. The M8 pairs repeat every 6 um, so one VSS strap runs
+``ulrx_dual`` takes the same grid script, and its layout of run r15 has five
+VDD and five VSS M9 straps in each of the nine gaps that hold a whole set, 45
+of each net. The M8 pairs repeat every 6 um, so one VSS strap runs
 along the keep-out's lower edge under the VSS pad at (375, 175) and on to the
 east edge, where it meets the M9 VSS straps that cross the keep-out. It
 carries VSS to the top of the region below the keep-out, and the script draws
@@ -682,8 +766,8 @@ The worst drops of ``ulrx`` lie at the lane's register files, and in
 VDD pad at (475, 25) and 7 um below the VSS pad at (475, 75). Lane 1's lie
 partly under the VDD pad at (475, 125), but the VSS pads at (425, 175) and
 (475, 175) are absent, so they draw VSS from the pad at (475, 75), 16 to
-73 um below them, and along M8 from (375, 175). Look there first in the
-drop maps of its first layout.
+73 um below them, and along M8 from (375, 175). In run r16 the worst VSS
+drop lies at lane 0's stage-4 register file (section "IR budget").
 
 IR budget
 ---------
@@ -723,4 +807,26 @@ in the kit's views, so they change neither figure.
 For ``ulrx_dual`` the specification's per-macro estimates give
 16 x 3 + 2 x (4 + 3 + 2 + 2 + 2) = 74 mW of SRAM power, twice that of
 ``ulrx``, on 28 VDD and 18 VSS bumps. The same limit of 2.4 % at the
-workload's power applies. Its workload power and drops have not been run.
+workload's power applies. Run r16 measured the static drop at 0.63 V on the
+layout of run r15, with the bumps as the only sources, and both rails fail:
+
+=====  ================  ==========================================  ================
+Rail   Worst drop (r16)  Worst point                                 Position
+=====  ================  ==========================================  ================
+VDD    16.8 mV, 2.66 %   clock buffer ``clkbuf_3_3__f_core_clk``     (381.3, 80.7)
+VSS    29.8 mV, 4.74 %   ``u_lane0.u_stage4.u_regfile.u_macro``      (464.3, 13.9)
+=====  ================  ==========================================  ================
+
+The drops rest on the SRAMs' estimated power, so they are estimates. The
+drop maps of run r16 are ``doc/ir_vdd_r16.png`` and ``doc/ir_vss_r16.png``,
+coloured from dark blue at no drop to red at the limit and white beyond it.
+On VDD the drop is within the limit everywhere except a spot of a few um at
+the clock buffer above, and the lane rows are the most loaded part, at up to
+about 90 % of the limit. On VSS the drop is within the limit over both bank
+rows, their channels and the band, but beyond it over the lane rows east of
+x = 360 um, in lane 0's row below about y = 60 um and in lane 1's row from
+y = 100 to 170 um. Only a strip around the VSS bump row at y = 75 stays
+within the limit there, and the area west of the keep-out and north of
+lane 1 reaches about 80 % of it. The lanes' region has four VSS bumps
+against seven VDD bumps (section "Bumps"). The cause has not been diagnosed
+yet, and no change to the grid or the bumps has been tried.

@@ -27,12 +27,9 @@ carriers 0 to 3.
 
 The chip's plan of four instances needs the two-lane build (``LANES`` = 2),
 which serves carriers 0 to 7 with 16 banks and two lanes. That build has
-been elaborated and synthesized (117,937 cells against 63,853 with one lane,
-run record "First synthesis and the choice of LANES"), and the memory-test
-check has run on a two-lane netlist only with a stuck bit built in, where it
-failed as intended. No testbench run, layout, timing or sign-off exists for
-it, and it exceeds the 110,000 synthesized cells that sign-off fits on one
-machine in one level.
+been laid out (run r15) and has been through its first whole sign-off run
+(run r16), which it did not pass. Section "Two-lane build" gives what is
+known of it.
 
 Outline and pins
 ----------------
@@ -208,9 +205,11 @@ M1/M2  rails       0.018 um on every cell row
 
 M9 carries five VDD straps but only one VSS strap in each gap, which is the
 grid as built. "Micrometer-ULRX floorplan, clocking and power" (section
-"Power grid") explains why. The drop figures below were measured on this
-grid. The via arrays between M6 and M7, M7 and M8, and M8 and M9 have cut
-pitches of 0.078, 0.078 and 0.114 um.
+"Power grid") explains why. The grid script has since been fixed to lay five
+straps of each net in every gap (35 VSS straps on this die), and the next
+layout of the released build will carry them. The drop figures below were
+measured on the grid as built. The via arrays between M6 and M7, M7 and M8,
+and M8 and M9 have cut pitches of 0.078, 0.078 and 0.114 um.
 
 Static drop
 -----------
@@ -312,10 +311,84 @@ ASAP7 has one set of extraction rules, so the two parasitics files hold the
 same extraction. Both constraint files name their reference pins and need
 no helper script.
 
+Two-lane build
+--------------
+
+The two-lane build ``ulrx_dual`` has 26 SRAMs: 16 history banks in two rows,
+carriers 0 to 3 along the north edge and 4 to 7 along the south edge, and
+each lane's five delay lines in a row east of them. It is not signed off.
+Its first whole sign-off run, run r16 on the layout of run r15, failed the
+static drop on both rails, and the cause has not been diagnosed yet. Use the
+figures below for planning only.
+
+The die is 498.582 x 250.560 um (124,925 um2) and the core
+496.422 x 248.400 um, 1.08 um inside the die on every side. The keep-out is
+the 80 x 80 um square from x = 418.582 to 498.582 and y = 170.56 to 250.56,
+built as in the released build. The pins of the layout of run r15 are:
+
+=====  =====  ======================================  ======  ==========================
+Side   Pins   Ports                                   Layers  Span along the edge
+=====  =====  ======================================  ======  ==========================
+west   78     ``s_axis_*``, ``rx_clk``, ``rx_rst_n``  M4, M6  y = 89.0 to 110.2
+east   165    ``bin_*``                               M4, M6  y = 148.0 to 168.5
+south  76     ``core_clk``, ``core_rst_n``,           M5      x = 121.8 to 312.8
+              ``test_*``
+north  0
+=====  =====  ======================================  ======  ==========================
+
+``rx_clk`` stands at y = 96.9, and ``core_clk`` and ``core_rst_n`` at
+x = 225.9 and 208.3, in the channel of carrier 6. Scan chains 0 to 15 use
+the channel of carrier 5 and chains 16 to 31 that of carrier 7.
+
+The die holds five bump rows (A to E) of ten columns, 28 VDD and 18 VSS
+bumps, on the same pads and grid rules as the released build. The keep-out
+removes D9, D10, E9 and E10. M9 carries 45 VDD and 45 VSS straps.
+
+===  =====  =====  ======================================
+Row  y      Net    Bumps (x = 25, 75, ..., 475)
+===  =====  =====  ======================================
+A    25     VDD    A1 to A10
+B    75     VSS    B1 to B10
+C    125    VDD    C1 to C10
+D    175    VSS    D1 to D8
+E    225    VDD    E1 to E8
+===  =====  =====  ======================================
+
+The workload power of this build has not been recorded. By the
+specification's per-macro estimates its SRAMs alone draw 74 mW, twice those
+of the released build. Run r16 measured the static drop at 0.63 V with the
+bumps as the only sources, against the same limit of 2.4 %:
+
+=====  ===============  ================================================
+Rail   Drop (r16)       Worst point
+=====  ===============  ================================================
+VDD    16.8 mV, 2.66 %  ``clkbuf_3_3__f_core_clk`` (382.4, 81.8)
+VSS    29.8 mV, 4.74 %  ``u_lane0.u_stage4.u_regfile.u_macro``
+                        (465.4, 15.0)
+=====  ===============  ================================================
+
+The drop maps are ``doc/ir_vdd_r16.png`` and ``doc/ir_vss_r16.png``. VSS
+passes the limit over most of the lanes' region east of x = 360 um, which
+has only four VSS bumps (B8, B9, B10 and D8), and stays within it over the
+bank rows and the band. VDD passes it only at the clock buffer named above.
+Both drops rest on the SRAMs' estimated power and are estimates.
+
+The layout figures of run r16 give a ``core_clk`` mean insertion of 380.2 ps
+at SS and 238.1 ps at FF, with 98.7 ps of skew at the registers at SS, and
+17.9 ps of ``rx_clk`` skew at SS. There are 32 scan chains. Chain 0 holds 1,284
+``rx_clk`` flops and sets the shift length, as in the released build, and
+chains 1 to 31 hold 1,064 flops each. On the layout of run r15 sign-off read
+a setup slack of +0.2 ps and missed hold at FF, by 4.9 ps at the scan chain
+heads in shift and by 0.8 ps between registers. With the hold repair that
+followed run r16, the sign-off slack check alone gave setup +0.4 ps and hold
++7.2 ps, at the cost of 5,824 hold buffers. The worst read from a bank keeps
+16.9 ps in the flow's timing, an estimate on the SRAMs' typical view. No
+hand-off views of this build are described here.
+
 Not verified
 ------------
 
-* The two-lane build has no testbench run, layout or sign-off.
+* The two-lane build is not signed off (section "Two-lane build").
 * The LEF abstract and the timing models have not been used in a chip-level
   placement, route or timing run.
 * Every figure that rests on the SRAMs is an estimate. Their timing comes
