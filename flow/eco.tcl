@@ -45,6 +45,15 @@ if {[worst_slack -max -corner slow] < $eco_setup_margin} {
 set hold [tcl::mathfunc::min {*}[lmap scene {fast shift_slow shift_fast} {worst_slack -min -scene $scene}]]
 if {$hold < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_cell_moves
+
+  # Repair slew again with the test pins free
+  # The test enable nets are constant under the case analysis of both modes,
+  # so the repair does not see their slew, while sign-off judges it: one of
+  # them left a clock gate's SE pin at 337 ps against its 320 ps limit. The
+  # case analysis is lifted for this repair and read again after it.
+  unset_case_analysis [get_ports {test_mode test_scan_en}]
+  repair_design -case_ports -slew_margin 10
+  read_func_mode
 }
 
 detailed_placement
