@@ -5,7 +5,9 @@ One row per run that decided something. WNS and TNS are setup at SS and hold
 is at FF in functional operation, all in ps; a shift-mode figure says so.
 Overflow counts global-route edges over capacity. DRC counts the router's
 violations at the end, or the deck's markers for a sign-off run. Area is that
-of cells and macros in um2 (at synthesis, with two lanes and with one).
+of cells and macros in um2 (at synthesis, with two lanes and with one, in
+run r01). Runs r14 to r16 are of the two-lane build ``ulrx_dual``, and the
+others of ``ulrx``.
 
 =====  ========  ==========  ======  =====  ==================  ========  ===  ===============  =============================================
 Run    Commit    Stage       WNS     TNS    Hold                Overflow  DRC  Area             Record
@@ -23,4 +25,7 @@ r10    924bfaf   sign-off    +15.4   0      +3.8, shift +3.8    76        0    3
 r11    924bfaf   release     +15.4   0      +3.8                n/a       0    38,859           Whole sign-off of commit 924bfaf (release run)
 r12    860cc90   sign-off    +21.4   0      +2.7, shift +2.7    31        0    38,612           Sign-off and release 1.0 (make signoff)
 r13    860cc90   release     +21.4   0      +2.7                n/a       0    38,612           Sign-off and release 1.0 (release run)
+r14    407431b   synthesis   n/a     n/a    n/a                 n/a       n/a  70,783           Two-lane build: first synthesis, count by unit
+r15    24651e9   final       +2.0    0      +0.9                237       0    75,933           Two-lane build: first layout, M9 grid fix
+r16    c798cc7   sign-off    +0.2    0      -0.8, shift -4.9    n/a       0    75,933           Two-lane build: first sign-off run, hold fix
 =====  ========  ==========  ======  =====  ==================  ========  ===  ===============  =============================================
