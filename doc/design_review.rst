@@ -235,8 +235,13 @@ their fix says how each build meets them.
        keep-out draw VSS from 16 to 73 um away. Scaled from ``ulrx``, the VSS
        drop is 18.9 mV against the 15.1 mV limit.
      - serious
-     - PENDING_24
-     - PENDING_RUN_24
+     - Not yet fixed. The grid now keeps all five M9 straps of each rail in
+       every gap (run r15), and the lane region still misses the limit on
+       both rails (VDD 2.66 %, VSS 4.74 % in run r16, worst over the lane
+       region). The cause within the grid has not been analysed, and the
+       item stays open.
+     - whole sign-off run r16 (static drop per rail, bumps as sources):
+       fails
    * - 25
      - An ingress reset during a long ``bin_ready`` stall moves the writer up
        to the next segment, skipping up to seven words. A kill that waits for
@@ -266,7 +271,8 @@ their fix says how each build meets them.
      - minor
      - None needed. The target is 63 % at RTL freeze, counted on the placed
        netlist as for ``ulrx`` (62.8 %), and the outline is fixed there.
-     - PENDING_RUN_27
+     - run r15 (62.8 % at the floorplan, 64.3 % placed, 65.2 % in the
+       final layout)
    * - 28
      - A memory test started while ``bin_ready`` is held low never begins,
        because issued windows cannot leave, and the state of
