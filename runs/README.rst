@@ -28,4 +28,5 @@ r13    860cc90   release     +21.4   0      +2.7                n/a       0    3
 r14    407431b   synthesis   n/a     n/a    n/a                 n/a       n/a  70,783           Two-lane build: first synthesis, count by unit
 r15    24651e9   final       +2.0    0      +0.9                237       0    75,933           Two-lane build: first layout, M9 grid fix
 r16    c798cc7   sign-off    +0.2    0      -0.8, shift -4.9    n/a       0    75,933           Two-lane build: first sign-off run, hold fix
+r17    e7e978a   sign-off    +10.8   0      +8.6, shift +8.6    n/a       0    38,639           Sign-off of ulrx after the two-lane work (make signoff)
 =====  ========  ==========  ======  =====  ==================  ========  ===  ===============  =============================================
