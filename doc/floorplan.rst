@@ -25,8 +25,11 @@ M9 down to the cell rails.
 
 Every figure names the run that gave it (records in "Runs"). The figures of
 ``ulrx`` come from runs r04 to r12, the last of which made the released
-layout. That layout's grid predates the M9 fix described under "Power grid",
-and its figures stand until the released build is signed off again.
+layout. That layout's grid predates the M9 fix described under "Power grid".
+Run r17 laid the released build again with the fixed grid and the changed
+RTL (setup +10.8 ps, hold +8.6 ps, drop 2.06 % on VDD and 2.14 % on VSS at
+123.0 mW, core_clk register skew 33.4 ps at SS), and the figures of run r12
+below stand where r17 is not named.
 ``ulrx_dual`` was laid out in run r15, and run r16 was its first whole
 sign-off run, on the same layout. It is not signed off. Its static drop
 failed on both rails in run r16, and the hold repair described under "Scan"
