@@ -574,6 +574,16 @@ that the pin lands 50 ps ahead of the register mean at FF (section "SRAM
 clock advance"), and the feed's size, BUFx4 to BUFx12f, moves the pin by
 less than a tree level.
 
+The tap buffers, the feeds and their repeaters each take the nearest free
+site two or more rows away from where they would otherwise stand, so that
+no two of them lie on the same or a neighbouring row within one M5 strap
+pitch (10.8 um), because neighbouring rows share a rail. The tree stage
+locks them there while it legalizes and stops when two of them share a
+stretch of rail. When the feeds of a tap stood side by side, five of them
+drew their current from one short stretch of VSS rail at the end of a
+channel row, and ``ulrx`` dropped 2.51 % there in run r21. Run r22 gives
+the drop after the change.
+
 Up to run r17 each SRAM's buffer hung directly on the tree net two levels
 above the register leaf nearest its pin. The banks have no leaf in the bank
 rows, so their wires loaded nets in the band 90 to 120 um away, and the

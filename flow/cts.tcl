@@ -182,6 +182,115 @@ foreach item $sram_clocks {
 }
 puts "cts: [llength $tree_nets] tree nets to tap"
 
+# List the rows and the fixed cells and blockages in them
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+}
+set row_base [tcl::mathfunc::min {*}[dict keys $row_spans]]
+set fixed_spans {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIXED LOCKED FIRM} && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend fixed_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set blockages [lmap blockage [$block getBlockages] {$blockage getBBox}]
+set feed_width [tcl::mathfunc::max {*}[lmap size $cts_buffers {[$db findMaster $size] getWidth}]]
+set rail_stretch [expr {round($m5_pitch * $dbu)}]
+set rail_cells {}
+
+# Check that a buffer fits at a site clear of fixed cells, blockages and
+# the rails of the other SRAM clock buffers
+proc site_free {site_x row_y} {
+  global fixed_spans blockages feed_width rail_stretch rail_cells row_height
+  if {[dict exists $fixed_spans $row_y]} {
+    foreach fixed [dict get $fixed_spans $row_y] {
+      lassign $fixed fixed_low fixed_high
+      if {$fixed_low < $site_x + $feed_width && $fixed_high > $site_x} {
+        return 0
+      }
+    }
+  }
+  foreach box $blockages {
+    if {[$box xMin] < $site_x + $feed_width && [$box xMax] > $site_x && [$box yMin] < $row_y + $row_height && [$box yMax] > $row_y} {
+      return 0
+    }
+  }
+  dict for {name position} $rail_cells {
+    lassign $position other_x other_y
+    if {abs($row_y - $other_y) <= $row_height && abs($site_x - $other_x) < $rail_stretch} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Lock a tap, feed or repeater buffer on the nearest free site beside a point
+# Neighbouring rows share a rail, and feeds that stood side by side at
+# their tap drew several long clock wires' current from one short stretch
+# of it. Each of these buffers therefore takes the free site nearest the
+# point, two or more rows above or below it, with no other of them on that
+# row or a neighbouring one within an M5 strap pitch. It is locked there, so
+# that legalization moves the logic around it and not the buffer.
+proc place_on_free_row {inst x y} {
+  global row_spans row_base fixed_spans feed_width rail_stretch rail_cells row_height
+  dict unset rail_cells [$inst getName]
+  $inst setPlacementStatus PLACED
+  set y [expr {$row_base + ($y - $row_base) / $row_height * $row_height}]
+  set best {}
+  for {set step 2} {$step <= 200 && ($best eq {} || $step * $row_height < [lindex $best 0])} {incr step 2} {
+    foreach side {1 -1} {
+      set row_y [expr {$y + $side * $step * $row_height}]
+      if {![dict exists $row_spans $row_y]} {
+        continue
+      }
+
+      # Try the point and the sites just clear of each cell in the way
+      set candidates [list $x]
+      if {[dict exists $fixed_spans $row_y]} {
+        foreach fixed [dict get $fixed_spans $row_y] {
+          lassign $fixed fixed_low fixed_high
+          lappend candidates $fixed_high [expr {$fixed_low - $feed_width}]
+        }
+      }
+      dict for {name position} $rail_cells {
+        lassign $position other_x other_y
+        if {abs($row_y - $other_y) <= $row_height} {
+          lappend candidates [expr {$other_x + $rail_stretch}] [expr {$other_x - $rail_stretch}]
+        }
+      }
+      foreach span [dict get $row_spans $row_y] {
+        lassign $span low high site orient
+        if {$high - $low < $feed_width} {
+          continue
+        }
+        foreach candidate $candidates {
+          set offset [expr {min(max(0, $candidate - $low), $high - $feed_width - $low)}]
+          set site_x [expr {$low + ($candidate > $x ? ($offset + $site - 1) / $site : $offset / $site) * $site}]
+          if {$site_x + $feed_width > $high} {
+            set site_x [expr {$site_x - $site}]
+          }
+          set distance [expr {abs($site_x - $x) + $step * $row_height}]
+          if {($best eq {} || $distance < [lindex $best 0]) && [site_free $site_x $row_y]} {
+            set best [list $distance $site_x $row_y $orient]
+          }
+        }
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "cts: no free site within 200 rows of ([expr {double($x) / $::dbu}], [expr {double($y) / $::dbu}]) for [$inst getName]"
+  }
+  lassign $best distance site_x row_y orient
+  $inst setOrient $orient
+  $inst setLocation $site_x $row_y
+  $inst setPlacementStatus LOCKED
+  dict set rail_cells [$inst getName] [list $site_x $row_y]
+}
+
 # Move a feed buffer onto a tap
 # The feed hangs below a small buffer of the tap's own beside the tap's
 # driver, so that a tap with several feeds loads the tree net with one small
@@ -204,9 +313,7 @@ proc hang_feed {item tap} {
     $net setSigType CLOCK
     [$tapped findITerm A] connect $tap
     [$tapped findITerm Y] connect $net
-    lassign [[[$tap getFirstOutput] getInst] getLocation] x y
-    $tapped setLocation $x $y
-    $tapped setPlacementStatus PLACED
+    place_on_free_row $tapped {*}[[[$tap getFirstOutput] getInst] getLocation]
     dict set tap_buffers [$tap getName] $tapped
   }
   set tapped [dict get $tap_buffers [$tap getName]]
@@ -215,9 +322,9 @@ proc hang_feed {item tap} {
     $input disconnect
   }
   $input connect [[$tapped findITerm Y] getNet]
-  lassign [$tapped getLocation] x y
-  $feed setLocation $x $y
-  $feed setPlacementStatus PLACED
+
+  place_on_free_row $feed {*}[[[$tap getFirstOutput] getInst] getLocation]
+  lassign [$feed getLocation] x y
 
   # Lay the repeaters again
   set last [[$buffer findITerm A] getNet]
@@ -361,6 +468,16 @@ for {set round 1} {$round <= $sram_clock_rounds} {incr round} {
   }
 }
 
+# Stand the repeaters on free sites too
+# The feeds of one tap run side by side, so their repeaters start out in
+# neighbouring rows. They are moved once the taps are chosen, because a
+# feed that changes its tap lays its repeaters anew.
+dict for {name chain} $repeaters {
+  foreach repeater $chain {
+    place_on_free_row $repeater {*}[$repeater getLocation]
+  }
+}
+
 # Size the feeds
 # A tap is one tree level, some 25 to 40 ps at FF. Each feed that leaves its
 # pin early steps down the buffer list, and each that leaves it late steps
@@ -426,6 +543,36 @@ dict for {name buffer} $tap_buffers {
 puts "cts: [dict size $tap_buffers] tree nets tapped"
 global_connect
 detailed_placement
+
+# Check that no two tap, feed or repeater cells share a stretch of rail
+# Cells in neighbouring rows share the rail between them. A stretch is one
+# M5 strap pitch, the distance between two stacks on a rail of the band.
+proc check_feed_rails {} {
+  global block row_height dbu rail_stretch
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^sram_(tap|feed)_} [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend cells [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+    }
+  }
+  set shared {}
+  for {set first 0} {$first < [llength $cells]} {incr first} {
+    lassign [lindex $cells $first] name x y
+    foreach other [lrange $cells [expr {$first + 1}] end] {
+      lassign $other other_name other_x other_y
+      if {abs($y - $other_y) <= $row_height && abs($x - $other_x) < $rail_stretch} {
+        lappend shared [format "%s and %s at (%.2f, %.2f)" $name $other_name \
+          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      }
+    }
+  }
+  if {[llength $shared] > 0} {
+    error "cts: [llength $shared] pairs of SRAM clock feed cells share a stretch of rail: [join [lrange $shared 0 9] {; }]"
+  }
+  puts "cts: [llength $cells] SRAM clock feed cells, no two on one stretch of rail"
+}
+check_feed_rails
 
 # Route the trees globally
 # The placement estimate prices every clock wire alike. The router takes
@@ -621,6 +768,15 @@ if {[worst_slack -max -corner slow] < 0} {
   repair_timing -setup
   detailed_placement
   estimate_parasitics -placement
+}
+check_feed_rails
+
+# Unlock the tap, feed and repeater buffers
+foreach name [dict keys $rail_cells] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 report_stage 4_cts
 write_db $build/4_cts.odb
