@@ -712,6 +712,18 @@ Build           Setup, SS         Hold             Hold buffers added
 ``ulrx_dual``   +0.4 ps           +7.2 ps          5,824
 ==============  ================  ===============  ====================
 
+The ECO stage repairs in rounds. Each round repairs slew, setup to a 5 ps
+margin and hold on the extracted wires, moves only new and resized cells,
+routes the nets of those cells again and extracts. The hold buffers of the
+first round and the nets routed again change the wires of setup paths: on
+the two-lane layout of run r23 the first round reached +4.9 ps before its
+hold repair (5,977 buffers) and ended at -5.4 ps once routed again. A
+further round follows until setup keeps its 5 ps margin, up to three, and
+there the second round ended at -1.1 ps and the third at +5.0 ps. The first
+round also routes again the nets of any violations that the routing stage
+left (at most 20; more stop that stage), which cleared the one V5 cut
+spacing violation of ``ulrx`` in run r23.
+
 Bumps
 -----
 
@@ -876,6 +888,30 @@ the grid generator's own stacks do, because M3 allows only rectangles. On
 the two-lane die of run r18 the script draws 1,156 rail ends on to a strap
 and adds 16 short straps, and it reports any rail point that is still more
 than 6 um from a stack (none).
+
+The regular straps begin 2 um inside the core's west edge but, at the
+pitch of 10.8 um, end up to 8.4 um short of its east edge, where the egress
+pins' output buffers stand. In the two-lane layout of run r22 the rails
+there were fed over 7.4 um from the last stack, and those buffers dropped
+VSS 2.48 %. A rail that ends at the core's west or east edge more than
+6 um (``rail_reach``) beyond its last stack therefore gets a short strap
+of its net 3 um inside the edge, which keeps the pins' M4 and M6 access at
+the edge clear. Both builds gain one such pair at the east edge (run r23).
+
+The rail ends at the banks' pin edges stay unfed, and the tree builder
+places buffers there as elsewhere. In run r22 four of its BUFx12f beside
+the pin edge of bank c3_p0 stood 9.6 um along a VDD rail from its first
+stack and dropped VDD 2.79 %. In that layout the 2,100 clock buffers
+that reached a stack within 6 um on both rails dropped VDD 1.61 % at most,
+and the 108 that did not up to 2.79 % (read from the voltage files of the
+drop run of run r22 against the clock stage's own reach rule below). The
+clock tree stage therefore moves every clock buffer (the tree builder's,
+the SRAM clock buffers, taps, feeds and repeaters) whose cell reaches no
+stack within 6 um on one of its two rails to the nearest site that does,
+locks it there with room for the widest tree buffer, and legalizes again
+until no buffer needs to move. The stage stops if any clock buffer is
+still out of reach. On the layout of run r22 that check names 108 clock
+buffers, the four at the hot spot among them.
 
 IR budget
 ---------

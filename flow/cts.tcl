@@ -202,22 +202,83 @@ set feed_width [tcl::mathfunc::max {*}[lmap size $cts_buffers {[$db findMaster $
 set rail_stretch [expr {round($m5_pitch * $dbu)}]
 set rail_cells {}
 
-# Check that a buffer fits at a site clear of fixed cells, blockages and
-# the rails of the other SRAM clock buffers
-proc site_free {site_x row_y} {
-  global fixed_spans blockages feed_width rail_stretch rail_cells row_height
+# Gather the via stacks on each rail
+# The grid feeds each rail through M2 to M3 via stacks under its M5 straps,
+# and it gives every rail a stack within rail_reach of each point except at
+# the pin edges of the macros. A clock buffer draws its current at every
+# edge, and where it stood farther than that from a stack on one of its
+# rails it made the worst drop of the rail: the tree builder's buffers
+# beside a bank's pin edge dropped VDD 2.79 % in the two-lane build.
+set m2_layer [[ord::get_db_tech] findLayer M2]
+set rail_stacks {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[$box getBlockVia] getBottomLayer] eq $m2_layer} {
+        dict lappend rail_stacks [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+dict for {rail_y stacks} $rail_stacks {
+  dict set rail_stacks $rail_y [lsort -integer -unique $stacks]
+}
+set reach_dbu [expr {round($rail_reach * $dbu)}]
+
+# Check that both rails of a cell spanning left to right in a row reach a
+# stack within rail_reach of each of its edges
+proc rails_reach {left right row_y} {
+  global rail_stacks reach_dbu row_height
+  foreach rail_y [list $row_y [expr {$row_y + $row_height}]] {
+    if {![dict exists $rail_stacks $rail_y]} {
+      return 0
+    }
+    set found 0
+    foreach stack_x [dict get $rail_stacks $rail_y] {
+      if {$stack_x - $reach_dbu <= $left && $right <= $stack_x + $reach_dbu} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Check that a cell of the given width fits at a site clear of fixed cells,
+# blockages and the clock buffers already locked
+proc site_clear {site_x row_y width} {
+  global fixed_spans blockages rail_cells row_height feed_width
   if {[dict exists $fixed_spans $row_y]} {
     foreach fixed [dict get $fixed_spans $row_y] {
       lassign $fixed fixed_low fixed_high
-      if {$fixed_low < $site_x + $feed_width && $fixed_high > $site_x} {
+      if {$fixed_low < $site_x + $width && $fixed_high > $site_x} {
         return 0
       }
     }
   }
   foreach box $blockages {
-    if {[$box xMin] < $site_x + $feed_width && [$box xMax] > $site_x && [$box yMin] < $row_y + $row_height && [$box yMax] > $row_y} {
+    if {[$box xMin] < $site_x + $width && [$box xMax] > $site_x && [$box yMin] < $row_y + $row_height && [$box yMax] > $row_y} {
       return 0
     }
+  }
+  dict for {name position} $rail_cells {
+    lassign $position other_x other_y
+    if {$row_y == $other_y && $other_x < $site_x + $width && $other_x + $feed_width > $site_x} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Check that a buffer fits at a site clear of fixed cells, blockages and
+# the rails of the other SRAM clock buffers, with its rails in reach of a stack
+proc site_free {site_x row_y} {
+  global feed_width rail_stretch rail_cells row_height
+  if {![site_clear $site_x $row_y $feed_width] || ![rails_reach $site_x [expr {$site_x + $feed_width}] $row_y]} {
+    return 0
   }
   dict for {name position} $rail_cells {
     lassign $position other_x other_y
@@ -574,6 +635,123 @@ proc check_feed_rails {} {
 }
 check_feed_rails
 
+# Stand every clock buffer within reach of a stack on both rails
+# A buffer whose rails reach no stack within rail_reach moves to the nearest
+# site that does, in its row or the rows around it, and is locked there with
+# room for the widest tree buffer, so that resizing it later overlaps no
+# other locked cell. The SRAM taps, feeds and repeaters were placed so.
+set reach_moved {}
+proc place_within_reach {inst} {
+  global row_spans row_height rail_stacks reach_dbu fixed_spans feed_width reach_moved
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set width [expr {[$box xMax] - $x}]
+  if {[rails_reach $x [expr {$x + $width}] $y]} {
+    return 0
+  }
+  set best {}
+  for {set step 0} {$step <= 40 && ($best eq {} || $step * $row_height < [lindex $best 0])} {incr step} {
+    foreach side [expr {$step == 0 ? {1} : {1 -1}}] {
+      set row_y [expr {$y + $side * $step * $row_height}]
+      if {![dict exists $row_spans $row_y]} {
+        continue
+      }
+      set candidates [list $x]
+      foreach rail_y [list $row_y [expr {$row_y + $row_height}]] {
+        if {[dict exists $rail_stacks $rail_y]} {
+          foreach stack_x [dict get $rail_stacks $rail_y] {
+            if {abs($stack_x - $x) < 4 * $reach_dbu} {
+              lappend candidates [expr {$stack_x - $reach_dbu}] [expr {$stack_x + $reach_dbu - $feed_width}] [expr {$stack_x - $feed_width / 2}]
+            }
+          }
+        }
+      }
+      if {[dict exists $fixed_spans $row_y]} {
+        foreach fixed [dict get $fixed_spans $row_y] {
+          lassign $fixed fixed_low fixed_high
+          if {abs($fixed_low - $x) < 4 * $reach_dbu} {
+            lappend candidates $fixed_high [expr {$fixed_low - $feed_width}]
+          }
+        }
+      }
+      foreach span [dict get $row_spans $row_y] {
+        lassign $span low high site orient
+        if {$high - $low < $feed_width} {
+          continue
+        }
+        foreach candidate $candidates {
+          set offset [expr {min(max(0, $candidate - $low), $high - $feed_width - $low)}]
+          foreach site_x [list [expr {$low + $offset / $site * $site}] [expr {$low + ($offset + $site - 1) / $site * $site}]] {
+            if {$site_x + $feed_width > $high} {
+              continue
+            }
+            set distance [expr {abs($site_x - $x) + $step * $row_height}]
+            if {($best eq {} || $distance < [lindex $best 0]) && [rails_reach $site_x [expr {$site_x + $feed_width}] $row_y] \
+                  && [site_clear $site_x $row_y $feed_width]} {
+              set best [list $distance $site_x $row_y $orient]
+            }
+          }
+        }
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "cts: no site within 40 rows of [$inst getName] reaches a stack on both rails"
+  }
+  lassign $best distance site_x row_y orient
+  $inst setOrient $orient
+  $inst setLocation $site_x $row_y
+  $inst setPlacementStatus LOCKED
+  dict lappend fixed_spans $row_y [list $site_x [expr {$site_x + $feed_width}]]
+  lappend reach_moved [$inst getName]
+  return 1
+}
+proc clock_buffers {} {
+  global block
+  return [lmap inst [$block getInsts] {expr {[regexp {^(clkbuf_|sram_(clock|tap|feed)_)} [$inst getName]] ? $inst : [continue]}}]
+}
+proc reach_clock_buffers {} {
+  set moved 0
+  foreach inst [clock_buffers] {
+    if {[$inst getPlacementStatus] ne "LOCKED"} {
+      incr moved [place_within_reach $inst]
+    }
+  }
+  puts "cts: $moved clock buffers moved within reach of a stack on both rails"
+  return $moved
+}
+
+# Check that every clock buffer reaches a stack within rail_reach on both rails
+proc check_clock_reach {} {
+  global dbu rail_reach
+  set far {}
+  set cells [clock_buffers]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    if {![rails_reach [$box xMin] [$box xMax] [$box yMin]]} {
+      lappend far [format "%s at (%.2f, %.2f)" [$inst getName] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    }
+  }
+  if {[llength $far] > 0} {
+    error "cts: [llength $far] clock buffers reach no stack within $rail_reach um on a rail: [join [lrange $far 0 9] {; }]"
+  }
+  puts "cts: [llength $cells] clock buffers, each within $rail_reach um of a stack on both rails"
+}
+
+# Legalization can push a buffer that stood within reach out of it, so the
+# moves repeat until none is needed.
+proc settle_clock_buffers {} {
+  for {set round 0} {$round < 4} {incr round} {
+    if {[reach_clock_buffers] == 0} {
+      break
+    }
+    detailed_placement
+  }
+  check_clock_reach
+}
+settle_clock_buffers
+
 # Route the trees globally
 # The placement estimate prices every clock wire alike. The router takes
 # long clock wires up to M6 and M7 and around the crowded west of the band,
@@ -720,8 +898,12 @@ foreach clock_port {core_clk rx_clk} {
 }
 
 # Set the SRAM feeds again on global routes
+# Buffers that the trim made wider and legalization moved out of reach move
+# back within it first.
+reach_clock_buffers
 size_feeds $hung $tree_root
 detailed_placement
+settle_clock_buffers
 estimate_parasitics -global_routing
 set mean [register_mean $tree_root]
 foreach item $hung {
@@ -770,9 +952,10 @@ if {[worst_slack -max -corner slow] < 0} {
   estimate_parasitics -placement
 }
 check_feed_rails
+settle_clock_buffers
 
-# Unlock the tap, feed and repeater buffers
-foreach name [dict keys $rail_cells] {
+# Unlock the tap, feed, repeater and moved tree buffers
+foreach name [concat [dict keys $rail_cells] $reach_moved] {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
     $inst setPlacementStatus PLACED

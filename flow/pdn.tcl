@@ -170,10 +170,14 @@ proc put_stack {swire x y} {
 set m2_layer [$tech findLayer M2]
 set m5_layer [$tech findLayer M5]
 set feed_reach [expr {round(1.6 * $dbu)}]
-set feed_distance [expr {round(6.0 * $dbu)}]
+set feed_distance [expr {round($rail_reach * $dbu)}]
 set feed_inset [expr {round(0.35 * $dbu)}]
 set pair_offset [expr {round(0.6 * $dbu)}]
 set short_width [expr {round([lindex $m5_width 1] * $dbu)}]
+set core_low [[$block getCoreArea] xMin]
+set core_high [[$block getCoreArea] xMax]
+set edge_slack [expr {round(0.5 * $dbu)}]
+set edge_inset [expr {round($rail_reach / 2.0 * $dbu)}]
 set m5_clearance [expr {round(0.1 * $dbu)}]
 
 # Collect the M5 shapes that a short strap must keep clear of
@@ -317,7 +321,19 @@ foreach net_name {VDD VSS} {
       }
 
       # Place short straps where the rail is still out of reach
+      # A rail that ends at the core's west or east edge more than
+      # rail_reach beyond its last stack gets a strap half that distance
+      # inside the edge. The regular straps leave up to 8 um of rail beyond
+      # the last pair at the east edge, where the egress pins' output buffers
+      # stand, and in the two-lane build they dropped VSS 2.48 % there. A
+      # strap 3 um inside leaves the pins' M4 and M6 access at the edge clear.
       set spots {}
+      if {[llength $here] && $west - $core_low <= $edge_slack && [lindex $here 0] - $west > $feed_distance} {
+        lappend spots [expr {$west + $edge_inset}]
+      }
+      if {[llength $here] && $core_high - $east <= $edge_slack && $east - [lindex $here end] > $feed_distance} {
+        lappend spots [expr {$east - $edge_inset - 2 * $offset}]
+      }
       if {![llength $here]} {
         set count [expr {max(1, int(ceil(double($east - $west) / (2 * $feed_distance))))}]
         for {set index 0} {$index < $count} {incr index} {

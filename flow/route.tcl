@@ -28,6 +28,11 @@ extract_for_timing 5_route
 report_stage 5_route
 write_db $build/5_route.odb
 write_def $build/5_route.def
-if {$violations > 0} {
-  error "route: $violations router violations remain, see 5_route_drc.rpt"
+# Leave a few violations to the ECO stage
+# The router can end with a handful of violations that its last rounds did
+# not open (one V5 cut spacing in 796,799 vias of ulrx once). The ECO stage
+# routes the nets named in them again with the nets that it changes, and
+# stops if any violation remains. More than route_eco_violations stop here.
+if {$violations > $route_eco_violations} {
+  error "route: $violations router violations remain, more than the $route_eco_violations that the ECO stage takes, see 5_route_drc.rpt"
 }

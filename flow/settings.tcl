@@ -86,6 +86,7 @@ set m6_pitch          5.4
 set macro_m6_pitch    1.35
 set m5_width          {0.504 0.120}
 set m5_pitch          10.8
+set rail_reach        6.0
 set m6_m7_cut_pitch   0.078
 set m8_m9_cut_pitch   0.114
 
@@ -121,9 +122,11 @@ set sram_buffer_reach 12.0
 set signal_layers     M2-M7
 set clock_layers      M4-M7
 set route_adjustment  0.25
+set route_eco_violations 20
 
 # ECO on the routed database
 set eco_setup_margin  5
+set eco_rounds        3
 
 # Load a saved stage
 # Behind the clock tree the constraints count port budgets from the mean

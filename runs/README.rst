@@ -34,4 +34,5 @@ r18    ffc547d   final       +4.6    0      +7.2                0         0    7
 r19    2c174f1   sign-off    +8.7    0      +7.8                0         0    76,471           Two-lane build: SRAM clock feeds and the M7 clock estimate
 r20    ffc547d   sign-off    +7.8    0      +7.5, shift +7.5    n/a       0    76,362           Sign-off of ulrx_dual with the closure changes (make signoff)
 r21    ffc547d   sign-off    +9.7    0      +6.7, shift +6.7    n/a       0    38,474           Sign-off of ulrx with the closure changes (make signoff)
+r22    5febbd6   final       +4.9    0      +6.7                n/a       0    n/a              SRAM clock feeds on rails of their own (both builds; ulrx figures)
 =====  ========  ==========  ======  =====  ==================  ========  ===  ===============  =============================================
