@@ -24,28 +24,53 @@ and the egress logic shares the region below the keep-out with the lanes'
 later stages. In both builds the power grid is drawn from the package's bump
 map on M9 down to the cell rails.
 
-Every figure names the run that gave it (records in "Runs"). The figures of
-``ulrx`` come from runs r04 to r12, the last of which made the released
-layout. That layout's grid predates the M9 fix described under "Power grid".
-Run r17 laid the released build again with the fixed grid and the changed
-RTL (setup +10.8 ps, hold +8.6 ps, drop 2.06 % on VDD and 2.14 % on VSS at
-123.0 mW, core_clk register skew 33.4 ps at SS), and the figures of run r12
-below stand where r17 is not named.
-``ulrx_dual`` was laid out in run r15, and run r16 was its first whole
-sign-off run, on the same layout. It is not signed off. Its static drop
-failed on both rails in run r16, and the hold repair described under "Scan"
-has been checked by the sign-off slack check only. Run r18 moved the lanes'
-register files and lane 0's short SRAMs and added to the grid, which
-brought the drop within the limit (section "IR budget"). Its recommended
-layout was built with the clock tree stage of run r19, with setup +4.6 ps
-and hold +7.2 ps at the final stage in the flow's reports. Its sizes are derived
-below by the rules of the floorplan and grid scripts and then given as
-measured. SS is the kit's 0.63 V, 100 C corner and FF its 0.77 V, 0 C
-corner. Timing includes 5 % OCV and 10 % on the SRAMs, whose views are
+.. image:: ulrx_dual_layout.png
+   :width: 600
+   :alt: Final layout of ulrx_dual: two rows of eight history banks along the
+         north and south edges, the band between them, the lanes' SRAMs in
+         four columns to the east and the keep-out at the north-east
+
+.. image:: ulrx_layout.png
+   :width: 600
+   :alt: Final layout of ulrx: eight history banks along the south edge, the
+         band with the lane and its SRAMs above, the keep-out at the
+         north-east
+
+The pictures are written by ``make doc-picture LEVEL=ulrx_dual`` and ``make
+doc-picture`` from the final layouts of runs r24 and r25. Macros are green,
+cells grey, the keep-out purple, the stream pins (west and east edges) cyan
+and the clock, reset and test pins (south edge) red.
+
+Every figure names the run that gave it (records in "Runs"). The layouts
+described are those of runs r24 (``ulrx_dual``) and r25 (``ulrx``), ``make
+signoff`` from a clean checkout of commit ``5b16e25``. Figures of earlier
+runs are named where they explain a choice: runs r04 to r12 made the
+released layout of ``ulrx``, whose grid predates the M9 fix described under
+"Power grid", and runs r15 to r23 brought ``ulrx_dual`` to sign-off. Sizes
+are derived below by the rules of the floorplan and grid scripts and then
+given as measured. SS is the kit's 0.63 V, 100 C corner and FF its 0.77 V,
+0 C corner. Timing includes 5 % OCV and 10 % on the SRAMs, whose views are
 typical only, so figures that rest on an SRAM's timing or power are
 estimates and are marked as such. Positions are given in um from the core's
 lower-left corner, and bumps from the die's. The core starts 1.08 um inside
 the die on every side.
+
+==============================================  ==========================  ==========================
+Figure                                          ``ulrx_dual``, run r24      ``ulrx``, run r25
+==============================================  ==========================  ==========================
+die                                             498.582 x 250.560 um        367.848 x 185.22 um
+macros                                          16 banks, 10 lane SRAMs     8 banks, 5 lane SRAMs
+cells in the final layout                       157,548                     78,815
+utilization of the core less the keep-out       65.1 %                      63.5 %
+SLVT share                                      10.1 %                      8.8 %
+``core_clk`` insertion at SS, registers (mean)  359.9 to 388.4 (371.0) ps   281.7 to 305.2 (293.6) ps
+``core_clk`` register skew, SS / FF             28.5 / 32.7 ps              23.5 / 24.7 ps
+SRAM advance on the register mean, SS / FF      77.3 / 51.3 ps              74.2 / 51.1 ps
+``rx_clk`` register skew, SS / FF               6.3 / 5.9 ps                20.0 / 10.6 ps
+hold buffers added by the ECO                   5,977                       2,890
+setup at SS / hold at FF, sign-off              +3.7 / +7.0 ps              +15.2 / +7.3 ps
+static drop, VDD / VSS, at the workload         1.69 / 2.09 % (247.3 mW)    1.82 / 1.58 % (124.2 mW)
+==============================================  ==========================  ==========================
 
 Outline
 -------

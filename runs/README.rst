@@ -6,9 +6,10 @@ is at FF in functional operation, all in ps; a shift-mode figure says so.
 Overflow counts global-route edges over capacity. DRC counts the router's
 violations at the end, or the deck's markers for a sign-off run. Area is that
 of cells and macros in um2 (at synthesis, with two lanes and with one, in
-run r01). Runs r14 to r16 and r18 to r20 are of the two-lane build ``ulrx_dual``
-(r19 also of ``ulrx``), and the others of ``ulrx``. Run r19's sign-off
-figures come from the slack and clocks checks alone.
+run r01). Runs r14 to r16, r18 to r20, r24 and r26 are of the two-lane build
+``ulrx_dual``, runs r19, r22 and r23 of both builds (the row gives the build
+named), and the others of ``ulrx``. The sign-off figures of runs r19 and r23
+come from the slack (and clocks or power and ir) checks alone.
 
 =====  ========  ==========  ======  =====  ==================  ========  ===  ===============  =============================================
 Run    Commit    Stage       WNS     TNS    Hold                Overflow  DRC  Area             Record
@@ -34,5 +35,9 @@ r18    ffc547d   final       +4.6    0      +7.2                0         0    7
 r19    2c174f1   sign-off    +8.7    0      +7.8                0         0    76,471           Two-lane build: SRAM clock feeds and the M7 clock estimate
 r20    ffc547d   sign-off    +7.8    0      +7.5, shift +7.5    n/a       0    76,362           Sign-off of ulrx_dual with the closure changes (make signoff)
 r21    ffc547d   sign-off    +9.7    0      +6.7, shift +6.7    n/a       0    38,474           Sign-off of ulrx with the closure changes (make signoff)
-r22    5febbd6   final       +4.9    0      +6.7                n/a       0    n/a              SRAM clock feeds on rails of their own (both builds; ulrx figures)
+r22    5febbd6   final       +4.9    0      +6.7                n/a       0    n/a              SRAM clock feeds on rails of their own (ulrx)
+r23    5b16e25   sign-off    +3.7    0      +7.0, shift +7.0    n/a       n/a  n/a              Clock buffers within reach of the grid's stacks (ulrx_dual)
+r24    5b16e25   sign-off    +3.7    0      +7.0, shift +7.0    n/a       0    76,219           Sign-off of ulrx_dual at the closure commit (make signoff)
+r25    5b16e25   sign-off    +15.2   0      +7.3, shift +7.3    n/a       0    38,530           Sign-off of ulrx at the closure commit (make signoff)
+r27    5b16e25   release     +15.2   0      +7.3                n/a       0    38,530           Release run of ulrx at the closure commit
 =====  ========  ==========  ======  =====  ==================  ========  ===  ===============  =============================================

@@ -1,6 +1,42 @@
 Hand-off views and their read-back
 ==================================
 
+Both builds' hand-off views were built by ``make handoff`` inside ``make
+signoff`` from the routed databases of runs r24 (``ulrx_dual``) and r25
+(``ulrx``), each with its own sign-off report (``IR_REPORT``), and read back
+by ``make handoff-check``. All nine read-back sessions passed for each
+build. The step took 338 s for ``ulrx_dual`` and 180 s for ``ulrx``. None of
+the views is committed.
+
+============================================  ==============================  ==============================
+Read-back                                     ``ulrx_dual``, run r24          ``ulrx``, run r25
+============================================  ==============================  ==============================
+abstract: outline                             498.582 x 250.560 um            367.848 x 185.220 um
+abstract: signal pins (west, south, east)     319 (78, 76, 165)               319 (78, 76, 165)
+abstract: pin shapes by layer                 M4 140, M5 76, M6 103           M4 140, M5 76, M6 103
+abstract: supply ports on M9                  28 VDD, 18 VSS                  13 VDD, 13 VSS
+abstract: keep-out                            free on M1 to M7                free on M1 to M7
+pin shapes within spacing of an obstruction   0 of 641                        0 of 501
+Liberty SS: clock-to-output ``bin_valid``     571.0 ps (late)                 468.1 ps (late)
+Liberty FF: clock-to-output ``bin_valid``     319.0 ps (late)                 265.8 ps (late)
+Liberty SS: ``core_clk`` tree, early / late   205.2 / 365.4 ps                157.7 / 274.2 ps
+netlist and SPEF: nets annotated              172,754 of 172,924              86,622 of 86,674
+netlist, SS func: setup / hold WNS            +4.8 / +19.6 ps                 +11.5 / +22.3 ps
+netlist, FF func: setup / hold WNS            +172.8 / +7.0 ps                +207.9 / +7.4 ps
+GDS: cells, layers                            316 cells, 44 layers            285 cells, 44 layers
+GDS: keep-out shapes                          M8 and M9 straps and V8 only    M8 and M9 straps and V8 only
+============================================  ==============================  ==============================
+
+The nets without parasitics are those of full adders' unused CON and SN
+outputs (173 and 52), none of which has a load. The netlist sessions read
+the hand-off netlist, SPEF and SDC in a timer session of their own, and
+their setup differs from the sign-off figures of runs r24 and r25 by up to
+4 ps and their hold by under 1 ps. The SRAM views in the GDS are empty
+cells, as the kit ships them.
+
+Release 1.0 (run r12)
+---------------------
+
 Every hand-off view was built by ``make handoff`` from the routed database
 of run r12, the whole sign-off run from a clean checkout of commit
 ``860cc90``, and then read back by ``make handoff-check`` on 8 threads. The

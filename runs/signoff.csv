@@ -1,31 +1,31 @@
 name,figure,value
 ulrx,bench_missed_windows,0
 ulrx,bench_window_cycles,2048
-ulrx,cell_area_um2,13193.5
+ulrx,cell_area_um2,13250
 ulrx,core_area_um2,66942.8
 ulrx,die_area_um2,68132.8
 ulrx,excepted_endpoints,436
 ulrx,exceptions,27
-ulrx,hold_slack_ns,0.006656
+ulrx,hold_slack_ns,0.007298
 ulrx,max_delays_ns,0.709
 ulrx,period_ns,0.709
-ulrx,power_mw,124.949
-ulrx,setup_slack_ns,0.009732
+ulrx,power_mw,124.171
+ulrx,setup_slack_ns,0.015163
 ulrx,synth_cells,67143
 ulrx,timed_endpoints,81182
-ulrx,wire_length_um,700642
+ulrx,wire_length_um,703598
 ulrx_dual,bench_missed_windows,0
 ulrx_dual,bench_window_cycles,2048
-ulrx_dual,cell_area_um2,25802
+ulrx_dual,cell_area_um2,25659.2
 ulrx_dual,core_area_um2,123311
 ulrx_dual,die_area_um2,124925
 ulrx_dual,excepted_endpoints,436
 ulrx_dual,exceptions,27
-ulrx_dual,hold_slack_ns,0.007465
+ulrx_dual,hold_slack_ns,0.006992
 ulrx_dual,max_delays_ns,0.709
 ulrx_dual,period_ns,0.709
-ulrx_dual,power_mw,247.733
-ulrx_dual,setup_slack_ns,0.007786
+ulrx_dual,power_mw,247.334
+ulrx_dual,setup_slack_ns,0.003667
 ulrx_dual,synth_cells,128382
 ulrx_dual,timed_endpoints,148494
-ulrx_dual,wire_length_um,1.66222e+06
+ulrx_dual,wire_length_um,1.6618e+06
