@@ -244,8 +244,12 @@ their fix says how each build meets them.
        short delay lines now stand beside the VSS rows, M9 stripes run
        through the pad columns and the rails beside the macros' pinless
        edges are fed (section "Power grid" of the floorplan document).
-     - run r16 fails; run r18 (VDD 1.74 %, VSS 2.02 %) and the whole
-       sign-off run r20
+       Run r20 missed again (VDD 3.22 % at clock feed and tree buffers, VSS
+       2.62 % at the egress output buffers). The clock buffers now stand
+       within 6 um of a stack on both rails, and a strap pair stands inside
+       the core's east edge (run r23).
+     - run r16 fails; run r18 (VDD 1.74 %, VSS 2.02 %); run r20 fails; the
+       whole sign-off run r24 passes (VDD 1.69 %, VSS 2.09 %)
    * - 25
      - An ingress reset during a long ``bin_ready`` stall moves the writer up
        to the next segment, skipping up to seven words. A kill that waits for
@@ -332,4 +336,4 @@ their fix says how each build meets them.
      - minor
      - Row 24 now gives the fix and the runs. The drop at every cell and SRAM
        pin, those beside the keep-out included, is the sign-off figure.
-     - static drop of runs r18 and r20
+     - static drop of runs r18, r20 and r24

@@ -16,8 +16,10 @@ Build          ``LANES``  Carriers  SRAMs  Instances    State
                                            for 32
                                            carriers
 =============  =========  ========  =====  ===========  ========================
-``ulrx_dual``  2          0 to 7    26     4            signed off (run r24)
-``ulrx``       1          0 to 3    13     8            signed off (run r25)
+``ulrx_dual``  2          0 to 7    26     4            released as 2.0 (runs
+                                                        r24 and r26)
+``ulrx``       1          0 to 3    13     8            released as 1.0 and 2.0
+                                                        (runs r25 and r27)
 =============  =========  ========  =====  ===========  ========================
 
 The figures of these notes come from two runs of ``SIGNOFF_ARGS=--record
@@ -31,11 +33,12 @@ run. Positions are in um from the die's lower-left corner.
 Sign-off state
 --------------
 
-Both builds are signed off at commit ``5b16e25``. In each run the sign-off
-command gave SIGNOFF PASS, the project's own checks on the final netlist and
-layout (scan shift, memory test, reset X check and layout figures) passed,
-and the hand-off step wrote all twelve views and read them back, 9 of 9
-sessions passing.
+Both builds are signed off at commit ``5b16e25`` and released there as 2.0,
+after the release runs r26 and r27 passed on the same layouts. In each run
+the sign-off command gave SIGNOFF PASS, the project's own checks on the
+final netlist and layout (scan shift, memory test, reset X check and layout
+figures) passed, and the hand-off step wrote all twelve views and read them
+back, 9 of 9 sessions passing.
 
 =================================  ======================  ======================
 Figure                             ``ulrx_dual``, run r24  ``ulrx``, run r25

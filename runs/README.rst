@@ -39,5 +39,6 @@ r22    5febbd6   final       +4.9    0      +6.7                n/a       0    n
 r23    5b16e25   sign-off    +3.7    0      +7.0, shift +7.0    n/a       n/a  n/a              Clock buffers within reach of the grid's stacks (ulrx_dual)
 r24    5b16e25   sign-off    +3.7    0      +7.0, shift +7.0    n/a       0    76,219           Sign-off of ulrx_dual at the closure commit (make signoff)
 r25    5b16e25   sign-off    +15.2   0      +7.3, shift +7.3    n/a       0    38,530           Sign-off of ulrx at the closure commit (make signoff)
+r26    5b16e25   release     +3.7    0      +7.0                n/a       0    76,219           Release run of ulrx_dual at the closure commit
 r27    5b16e25   release     +15.2   0      +7.3                n/a       0    38,530           Release run of ulrx at the closure commit
 =====  ========  ==========  ======  =====  ==================  ========  ===  ===============  =============================================

@@ -1,5 +1,5 @@
 Sign-off of ulrx_dual at the closure commit
-==========================================
+===========================================
 
 Run r24 is ``SIGNOFF_ARGS=--record make signoff LEVEL=ulrx_dual`` from a
 clean checkout of commit ``5b16e25`` under the project's parent folder, so

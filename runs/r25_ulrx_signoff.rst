@@ -1,5 +1,5 @@
 Sign-off of ulrx at the closure commit
-=====================================
+======================================
 
 Run r25 is ``SIGNOFF_ARGS=--record make signoff`` from a clean checkout of
 commit ``5b16e25`` under the project's parent folder, so the lock check

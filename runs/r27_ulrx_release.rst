@@ -1,5 +1,5 @@
 Release run of ulrx at the closure commit
-========================================
+=========================================
 
 Run r27 is ``signoff run signoff/ulrx.toml --release`` on the layout of run
 r25, in the same clean checkout of commit ``5b16e25`` right after it (5
