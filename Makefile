@@ -54,10 +54,11 @@ export RTL_FILES
 # Stamp a stage by the content of its inputs
 # A stamp file changes only when the hash of its inputs does, so make
 # restarts from the first stage whose scripts, settings or upstream
-# database changed, whatever the file dates say.
+# database changed, whatever the file dates say. Paths are hashed relative
+# to the checkout, so a checkout in another folder keeps its stamps.
 define stamp
 	@mkdir -p $(STAMPS) $(LOGS)
-	@{ sha256sum $(1); echo "$(LANES) $(PLATFORM_DIR) $(SYNTH_EFFORT) $(SYNTH_GOAL)"; } | sha256sum > $@.new
+	@{ sha256sum $(1) | sed 's| $(CURDIR)/| |'; echo "$(LANES) $(PLATFORM_DIR) $(SYNTH_EFFORT) $(SYNTH_GOAL)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
