@@ -262,9 +262,10 @@ FFT
     4, 6, 8 and 10.
 
     A delay-line memory is enabled only while its lane holds a window and is
-    not stalled, or when the memory test selects it. Each word holds its
-    samples for one pass through the delay line, so between two reads of a
-    word the word is written, counted from the last reset or memory test.
+    not stalled, or when the memory test selects it. It is never enabled in a
+    cycle in which the lane's logic is in reset. Each word holds its samples
+    for one pass through the delay line, so between two reads of a word the
+    word is written, counted from the last reset or memory test.
     The memory test also writes a word before each read of it, but it holds
     its last read of the last memory (the stage-5 delay line of the last
     lane) for the four cycles in which it drains.
@@ -425,10 +426,11 @@ in the FFT instead of 4. A streaming read that loses is covered by the
 reader's three words in hand.
 
 A bank is enabled only in a cycle in which the crossbar grants it to a read
-or to the writer's word, or in which the memory test selects it. A lane reads
-each word of a window once, and a word twice in a row only when it is the
-last word of one window and the first of the next. One row of a bank is
-therefore read in at most 2 x ``LANES`` consecutive cycles.
+or to the writer's word, or in which the memory test selects it. It is never
+enabled in a cycle in which the crossbar and the memory test controller are
+in reset. A lane reads each word of a window once, and a word twice in a row
+only when it is the last word of one window and the first of the next. One
+row of a bank is therefore read in at most 2 x ``LANES`` consecutive cycles.
 
 Read data return to each lane through an AND-OR tree with registered one-hot
 selects. The two banks of a carrier join in the channel between them. With

@@ -59,6 +59,7 @@ function_track() {
         -j "$function_jobs" --out "$signoff_root-function-$level"
 
     step "$level" xprop env CHECK_DIR="$build/checks" bash scripts/xprop_check.sh "$level" rtl
+    step "$level" backlog env CHECK_DIR="$build/checks" bash scripts/backlog_check.sh "$level"
 
     echo done >"$results/$level.function.done"
 }
