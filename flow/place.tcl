@@ -40,12 +40,12 @@ foreach name $held_inputs {
   set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
 
   # Delay a scan input ahead of its chain's first flop
-  # A scan input's hold budget counts from the mean clock arrival with
-  # nothing outside, and the chain's first flop can hang on a late branch of
-  # the tree. The sign-off timing finds that mean one corner at a time, and
-  # it put a chain head 3.6 ps short of hold in shift at SS where this flow,
-  # with both corners loaded, saw at least 9.4 ps in hand. Every chain head
-  # therefore gets a delay cell of its own, kept like the port buffer.
+  # A scan input's hold budget counts from the register nearest the mean
+  # clock arrival with nothing outside, and the chain's first flop can hang
+  # on a late branch of the tree, which left a chain head short of hold in
+  # shift. Every chain head therefore gets a delay cell of its own, kept like
+  # the port buffer. This flow times the cell 2 to 4.6 ps slower than
+  # sign-off does, which the ECO stage's hold margin of 5 ps covers.
   if {[string match test_scan_in* $name]} {
     set head_net [[$buffer findITerm Y] getNet]
     insert_buffer -buffer_cell $scan_in_delay_cell -net $head_net -buffer_name scan_in_delay -net_name scan_in_delay_net

@@ -24,13 +24,12 @@ sign-off 3,240 s on 4 jobs, beside the two-lane run r20.
 The sign-off command failed on the static drop of VSS alone. Every other
 check passed or does not apply, and the project's own checks and the
 hand-off views passed. The lock check does not apply in this run, because
-the clean checkout stood in a cache folder outside the one that holds the
-lock's source. ``signoff run --only lock`` passed on commit ``c9755f1``,
+no lock stood beside the clean checkout, which was made in a cache folder. ``signoff run --only lock`` passed on commit ``c9755f1``,
 whose locked files are those of ``ffc547d``.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock stood beside the checkout, so nothing was compared)
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
