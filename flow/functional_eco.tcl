@@ -1,0 +1,494 @@
+# Functional ECO on the released layout
+source [file join [file dirname [info script]] settings.tcl]
+
+set start_db $::env(ECO_START_DB)
+load_design $start_db 1 1
+run_hook functional_eco
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Time the released layout on its own extracted wires
+read_spef [file rootname $start_db].spef
+report_stage eco_before
+set setup_before [worst_slack -max -corner slow]
+set hold_before [tcl::mathfunc::min {*}[lmap scene {fast shift_slow shift_fast} {worst_slack -min -scene $scene}]]
+
+# Read the edits
+set edits {}
+set edit_file [open $::env(ECO_EDITS)]
+foreach line [split [read $edit_file] "\n"] {
+  if {[string trim $line] eq "" || [string match "#*" $line]} {
+    continue
+  }
+  if {[llength $line] != 7} {
+    error "functional_eco: cannot read the edit '$line'"
+  }
+  lappend edits $line
+}
+close $edit_file
+puts "functional_eco: [llength $edits] edits from $::env(ECO_EDITS)"
+if {[llength $edits] == 0} {
+  error "functional_eco: no edit to make"
+}
+
+# Record the start's cells and places
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Find the nets that carry a register's Q, through buffers and inverters
+# A net is kept with the number of inversions from the register's state, so
+# a gate can take the nearest net of the right polarity.
+proc leaf_nets {register_name} {
+  set block [ord::get_db_block]
+  set register [$block findInst $register_name]
+  if {$register eq "NULL"} {
+    error "functional_eco: the layout has no register $register_name"
+  }
+  set start {}
+  foreach iterm [$register getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "Q"} {
+        lappend start [list [$iterm getNet] 0]
+      } elseif {$pin eq "QN"} {
+        lappend start [list [$iterm getNet] 1]
+      } else {
+        error "functional_eco: register $register_name drives from pin $pin"
+      }
+    }
+  }
+  set found [dict create]
+  while {[llength $start] > 0} {
+    lassign [lindex $start 0] net inversions
+    set start [lrange $start 1 end]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] [list $net $inversions]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        set step 0
+      } elseif {[regexp {^INV} $master]} {
+        set step 1
+      } else {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend start [list [$output getNet] [expr {($inversions + $step) % 2}]]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Distance from a point to the nearest pin of a net
+proc net_distance {net x y} {
+  set best 1e30
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    if {$ok} {
+      set best [expr {min($best, abs($pin_x - $x) + abs($pin_y - $y))}]
+    }
+  }
+  return $best
+}
+
+# Index the fill cells by row
+# New cells take the sites of fill cells only, so no start cell moves.
+set fill_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend fill_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+foreach row_y [dict keys $fill_rows] {
+  dict set fill_rows $row_y [lsort -integer -index 0 [dict get $fill_rows $row_y]]
+}
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+
+# Find contiguous fill cells nearest a point that give a cell its width
+proc free_place {x y width} {
+  global fill_rows
+  set best {}
+  set best_distance 1e30
+  foreach row_y [dict keys $fill_rows] {
+    set row_distance [expr {abs($row_y - $y)}]
+    if {$row_distance > $best_distance} {
+      continue
+    }
+    set run {}
+    foreach cell [dict get $fill_rows $row_y] {
+      lassign $cell x_min x_max inst
+      if {[llength $run] > 0 && [lindex $run end 1] != $x_min} {
+        set run {}
+      }
+      lappend run $cell
+      while {[llength $run] > 1 && [lindex $run end 1] - [lindex $run 1 0] >= $width} {
+        set run [lrange $run 1 end]
+      }
+      if {[lindex $run end 1] - [lindex $run 0 0] >= $width} {
+        set distance [expr {$row_distance + abs(([lindex $run 0 0] + [lindex $run end 1]) / 2 - $x)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best [list $row_y $run]
+        }
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "functional_eco: no free sites for a cell of width $width"
+  }
+  return $best
+}
+
+# Keep the router's state for the incremental route
+global_route -start_incremental
+
+# Find where a gate can go on the way to an endpoint pin
+# Repair buffers and inverter pairs between the enable's logic and the pin
+# pass it unchanged, so a gate can stand at the pin or at the input of such a
+# chain, wherever each net of the chain has one load. Each place is a net
+# and the one load that the gate takes over from it.
+proc insertion_points {iterm} {
+  set points [list [list [$iterm getNet] $iterm]]
+  set load $iterm
+  set inversions 0
+  while {[llength $points] < $::gate_places} {
+    set net [$load getNet]
+    set driver NULL
+    set loads 0
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      } elseif {[$pin isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver eq "NULL" || $loads != 1 || [llength [$net getBTerms]] > 0} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^INV} $master]} {
+      set inversions [expr {1 - $inversions}]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      break
+    }
+    set load NULL
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        set load $pin
+      }
+    }
+    if {$load eq "NULL"} {
+      break
+    }
+    if {$inversions == 0} {
+      lappend points [list [$load getNet] $load]
+    }
+  }
+  return $points
+}
+
+# Keep the router's state for the incremental route
+global_route -start_incremental
+
+# Find where a gate can go on the way to an endpoint pin
+# Repair buffers and inverter pairs between the enable's logic and the pin
+# pass it unchanged, so a gate can stand at the pin or at the input of such a
+# chain, wherever each net of the chain has one load. Each place is a net
+# and the one load that the gate takes over from it.
+proc insertion_points {iterm} {
+  set points {}
+  set load $iterm
+  set inversions 0
+  while {1} {
+    set net [$load getNet]
+    if {$inversions == 0} {
+      lappend points [list $net $load]
+    }
+    set loads 0
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      } elseif {[$pin isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver eq "NULL" || ($loads != 1 && [llength $points] > 1) || [llength [$net getBTerms]] > 0} {
+      break
+    }
+    if {$loads != 1 && [llength $points] == 1 && $load ne $iterm} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^INV} $master]} {
+      set inversions [expr {1 - $inversions}]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      break
+    }
+    set next NULL
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        set next $pin
+      }
+    }
+    if {$next eq "NULL" || [llength $points] >= $::gate_places} {
+      break
+    }
+    # The chain's nets above the pin's own must feed the chain alone
+    set next_loads 0
+    foreach pin [[$next getNet] getITerms] {
+      if {[$pin isInputSignal]} {
+        incr next_loads
+      }
+    }
+    if {$next_loads != 1} {
+      break
+    }
+    set load $next
+  }
+  return $points
+}
+
+# Keep the router's state for the incremental route
+global_route -start_incremental
+
+# Make each edit
+# The gate takes over one load of a net and drives it from a net of its own.
+# Its place on the way to the pin, its threshold voltage and the leaf's net
+# are chosen for the best setup slack on wires estimated from placement. The
+# reset tree's nearest nets can be its slowest: in the two-lane build a
+# bank's nearest net arrived 900 ps after the clock edge with a 424 ps slew.
+set gate_masters [dict create and {AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL} or {OR2x2_ASAP7_75t_L OR2x2_ASAP7_75t_SL}]
+set leaf_tries 12
+set gate_places 4
+set vt_gain 2.0
+set touched [dict create]
+set added {}
+set removed {}
+set index 0
+estimate_parasitics -placement
+foreach edit $edits {
+  lassign $edit endpoint pin bit operation leaf_kind leaf inverted
+  set inst [$block findInst $endpoint]
+  if {$inst eq "NULL"} {
+    error "functional_eco: the layout has no instance $endpoint"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || $bit != 0} {
+    error "functional_eco: $endpoint has no one-bit pin $pin"
+  }
+  if {$leaf_kind ne "reg"} {
+    error "functional_eco: a gate on a $leaf_kind leaf is not implemented"
+  }
+
+  # List the leaf's nets of the right polarity
+  set leaf_candidates {}
+  foreach candidate [leaf_nets $leaf] {
+    lassign $candidate net inversions
+    if {$inversions == $inverted} {
+      lappend leaf_candidates $net
+    }
+  }
+  if {[llength $leaf_candidates] == 0} {
+    error "functional_eco: no net of $leaf with polarity $inverted"
+  }
+
+  # Create the gate and its output net
+  set masters [dict get $gate_masters $operation]
+  set name eco_gate_$index
+  set gate [odb::dbInst_create $block [$db findMaster [lindex $masters 0]] $name]
+  set new_net [odb::dbNet_create $block eco_net_$index]
+  [$gate findITerm Y] connect $new_net
+
+  # Try each place and the nearest nets of the leaf
+  set best {}
+  set best_slack -1e30
+  foreach point [insertion_points $iterm] {
+    lassign $point net load
+    lassign [$load getAvgXY] ok load_x load_y
+    $gate setLocation [expr {int($load_x)}] [expr {int($load_y)}]
+    $gate setPlacementStatus PLACED
+    $load disconnect
+    $load connect $new_net
+    [$gate findITerm A] connect $net
+    set ranked {}
+    foreach candidate $leaf_candidates {
+      lappend ranked [list $candidate [net_distance $candidate $load_x $load_y]]
+    }
+    foreach candidate [lrange [lsort -real -index 1 $ranked] 0 [expr {$leaf_tries - 1}]] {
+      lassign $candidate leaf_net distance
+      [$gate findITerm B] connect $leaf_net
+      estimate_parasitics -placement
+      set slack [get_property [get_pins $name/Y] slack_max]
+      if {$slack > $best_slack} {
+        set best_slack $slack
+        set best [list $net $load $leaf_net $distance $load_x $load_y]
+      }
+      [$gate findITerm B] disconnect
+    }
+    [$gate findITerm A] disconnect
+    $load disconnect
+    $load connect $net
+  }
+  lassign $best net load leaf_net distance load_x load_y
+  $load disconnect
+  $load connect $new_net
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $leaf_net
+  $gate setLocation [expr {int($load_x)}] [expr {int($load_y)}]
+
+  # Take the faster threshold voltage where it gains slack
+  foreach master_name [lrange $masters 1 end] {
+    set first [$gate getMaster]
+    $gate swapMaster [$db findMaster $master_name]
+    estimate_parasitics -placement
+    set slack [get_property [get_pins $name/Y] slack_max]
+    if {$slack > $best_slack + $vt_gain} {
+      set best_slack $slack
+    } else {
+      $gate swapMaster $first
+    }
+  }
+  estimate_parasitics -placement
+
+  # Place the gate on fill sites beside its load
+  set master [$gate getMaster]
+  lassign [free_place $load_x $load_y [$master getWidth]] row_y run
+  set x [lindex $run 0 0]
+  foreach cell $run {
+    set fill [lindex $cell 2]
+    lappend removed [$fill getName]
+    dict set fill_rows $row_y [lsearch -all -inline -not -exact -index 0 [dict get $fill_rows $row_y] [lindex $cell 0]]
+    odb::dbInst_destroy $fill
+  }
+  $gate setOrient [dict get $row_orient $row_y]
+  $gate setLocation $x $row_y
+  $gate setPlacementStatus FIRM
+  lappend added $name
+  foreach touched_net [list $net $leaf_net $new_net] {
+    dict set touched [$touched_net getName] $touched_net
+  }
+  set place [expr {[$load getInst] eq $inst ? "at the pin" : "before [[$load getInst] getName]"}]
+  puts [format "functional_eco: %s/%s: %s %s %s, with %s of %s (%.1f um away), %.1f ps estimated, at (%.2f, %.2f)" \
+    $endpoint $pin [$master getName] $name $place [$leaf_net getName] $leaf [expr {$distance / double($dbu)}] \
+    $best_slack [expr {$x / double($dbu)}] [expr {$row_y / double($dbu)}]]
+  incr index
+}
+global_connect
+
+# Route the touched nets again
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $build/6_final_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "functional_eco: [dict size $touched] nets routed again, $violations router violations"
+
+# Fill the sites that the gates left
+set fillers {}
+foreach tag $vt_tags {
+  foreach size {10 6 4 2 1} {
+    lappend fillers DECAPx${size}_ASAP7_75t_$tag
+  }
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement -prefix ECO_FILL_ $fillers
+global_connect
+check_placement -verbose
+
+# Count what changed against the start
+set cells_added 0
+set cells_resized 0
+set cells_moved 0
+set fill_added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      incr fill_added
+    } else {
+      incr cells_added
+    }
+    continue
+  }
+  lassign [dict get $start_cells $name] master location orient
+  if {$master ne [[$inst getMaster] getName]} {
+    incr cells_resized
+  }
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    incr cells_moved
+  }
+}
+set cells_removed 0
+foreach name [dict keys $start_cells] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr cells_removed
+  }
+}
+set summary [open $build/6_final_eco.rpt w]
+foreach line [list \
+  "cells added: $cells_added ([join $added {, }])" \
+  "fill cells removed for them: [llength $removed], added in the gaps left: $fill_added" \
+  "start cells removed: $cells_removed, resized: $cells_resized, moved: $cells_moved" \
+  "nets routed again: [dict size $touched] ([join [dict keys $touched] {, }])" \
+  "router violations: $violations"] {
+  puts "functional_eco: $line"
+  puts $summary $line
+}
+close $summary
+if {$cells_moved > 0 || $cells_resized > 0 || $cells_removed != [llength $removed]} {
+  error "functional_eco: start cells were moved, resized or removed"
+}
+
+# Write the final views
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_verilog -include_pwr_gnd $build/6_final_pg.v
+write_sdc $build/6_final.sdc
+
+# Time the changed layout on its extracted wires
+extract_for_timing 6_final
+read_func_mode
+set_mode shift
+read_sdc $shift_sdc_file
+set_mode func
+report_stage 6_final
+check_port_buffers
+set setup_after [worst_slack -max -corner slow]
+set hold_after [tcl::mathfunc::min {*}[lmap scene {fast shift_slow shift_fast} {worst_slack -min -scene $scene}]]
+puts [format "functional_eco: setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps" \
+  $setup_before $setup_after $hold_before $hold_after]
+
+# Report the paths through the new gates
+foreach name $added {
+  report_checks -through [get_pins $name/Y] -corner slow -path_delay max -digits 1 >> $build/6_final_eco_paths.rpt
+  report_checks -through [get_pins $name/Y] -corner fast -path_delay min -digits 1 >> $build/6_final_eco_paths.rpt
+}
+if {$violations > 0} {
+  error "functional_eco: $violations router violations remain, see 6_final_eco_drc.rpt"
+}
