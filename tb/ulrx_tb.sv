@@ -191,6 +191,10 @@ module ulrx_tb;
   longint ingress_reopen_rx_cycle = 0;
   int restart_reports_after = 0;
 
+  // Accept times of one carrier's sample beats, for the cases that place a release at a given core cycle
+  int timed_carrier = -1;
+  longint timed_accepts[$];
+
   // First sample beat of each carrier after an ingress reset
   bit first_beats_watched = 0;
   bit first_beat_seen[8];
@@ -230,6 +234,8 @@ module ulrx_tb;
       first_beat_start[s_axis_tuser[2:0]] = s_axis_tuser[3];
       first_beat_rx_cycle[s_axis_tuser[2:0]] = rx_cycle;
     end
+    if (s_axis_tvalid && s_axis_tready === 1'b1 && !s_axis_tuser[8] && s_axis_tuser[2:0] == timed_carrier)
+      timed_accepts.push_back(rx_edge_now_ps);
     if (s_axis_tvalid && s_axis_tready === 1'b1) begin
       if ((defer_samples || hold_burst || split_at_end) && !s_axis_tuser[8]) begin
         ingress_beat_t beat;
@@ -294,6 +300,17 @@ module ulrx_tb;
   } report_t;
   report_t report_log[$];
 
+  // Final beats in egress order, each with the cycle of the beat before it
+  typedef struct {
+    int carrier;
+    int symbol;
+    int group;
+    longint cycle;
+    longint previous;
+  } final_t;
+  final_t final_log[$];
+  longint last_egress_cycle = 0;
+
   // A beat withdrawn by a core reset stays on the pins for two more cycles
   bit ready_toggle = 0;
   bit offered_previous = 0;
@@ -336,6 +353,15 @@ module ulrx_tb;
       egress_beats++;
       if (!bin_tag[34]) begin
         carrier_bin_beats[bin_tag[26:24]]++;
+        if (bin_tag[33]) begin
+          final_t entry;
+          entry.carrier = bin_tag[26:24];
+          entry.symbol = bin_tag[30:27];
+          entry.group = bin_tag[32:31];
+          entry.cycle = core_cycle;
+          entry.previous = last_egress_cycle;
+          final_log.push_back(entry);
+        end
       end else begin
         report_t report;
         report.kind = bin_data[11:8];
@@ -347,6 +373,8 @@ module ulrx_tb;
         report_log.push_back(report);
       end
     end
+    if (checks_on && bin_valid === 1'b1 && ready_now)
+      last_egress_cycle = core_cycle;
     held_valid = (bin_valid === 1'b1) && !ready_now && core_rst_n;
 
     // Check a beat that a closing port withdrew
@@ -2590,6 +2618,176 @@ module ulrx_tb;
         fail($sformatf("symbol %0d: final beats %0d and %0d cycles apart on the lanes, not 2,048", k / 4,
                        times[k + 2] - times[k], times[k + 3] - times[k + 1]));
     end
+
+    test_idle_starts();
+  endtask
+
+  // Count the core_clk edges up to the time ps
+  function automatic longint core_edges_to(longint ps);
+    longint half = core_period_ps / 2;
+    if (ps < half)
+      return 0;
+    return (ps - half) / core_period_ps + 1;
+  endfunction
+
+  // Cycle in which the writer sees a beat transferred at the rx_clk edge at ps. The FIFO takes the beat one
+  // rx_clk cycle later, and in simulation the crossing then takes a fixed number of core_clk edges, which
+  // drops out of every difference. An rx_clk edge that meets a core_clk edge leaves the count open.
+  function automatic longint writer_cycle(longint ps, output bit open);
+    longint written = ps + rx_period_ps;
+    open = written >= core_period_ps / 2 && (written - core_period_ps / 2) % core_period_ps == 0;
+    return core_edges_to(written);
+  endfunction
+
+  function automatic longint planned_cycle(longint due, output bit open);
+    return writer_cycle(rx_edge_now_ps + (due + 1 - rx_cycle) * rx_period_ps, open);
+  endfunction
+
+  // A lane that starts a window from idle while the other lane streams one of the same carrier. One release
+  // sends groups 0 and 1 to the idle lanes in consecutive cycles, so their final beats leave one cycle apart
+  // unless a lane stalls. Group 2 follows group 0 on its lane, and group 3 reaches the other lane from idle
+  // while group 1 drains there. Group 3 starts at sample 7 of a word, so its second word is due in the cycle
+  // after its first sample. The streaming lane reads one word in eight cycles from the two banks in turn, and
+  // the 16 trials release group 3 in each of the 16 phases of those reads. A read of one of a window's first
+  // two words wins over a streaming read, so the drain never stalls and the spacing holds in every trial.
+  task automatic test_idle_starts();
+    config_t cfg;
+    int c = 5;
+    int trials = 16;
+    int lead = 200;
+    int sos_beat[$];
+    int sos_symbol[$];
+    int pair_beat[$];
+    int late_beat[$];
+    int beats;
+    int windows_before = model.count_windows;
+    int sent_before = model.count_sent;
+    int final_first = final_log.size();
+    longint due;
+    longint pair_cycle = 0;
+    longint late_cycle = 0;
+    int next_pair = 0;
+    int next_late = 0;
+    int next_sos = 0;
+    bit [15:0] phases = '0;
+    bit open;
+
+    $display("PROGRESS: idle starts, carrier %0d, %0d trials", c, trials);
+    if (model.counter[c] != 0) begin
+      fail($sformatf("bench: carrier %0d at sample %0d before the idle starts, not 0", c, model.counter[c]));
+      return;
+    end
+
+    // Give group 3 every RB kept in the first or last 16 output positions, so that no other beat leaves next
+    // to the final beats of groups 0 and 1
+    default_config(cfg);
+    for (int r = 0; r < RBS; r++)
+      cfg.map[r] = (r < 35) ? 0 : (r < 70) ? 1 : 2;
+    for (int i = 0; i < 32; i++) begin
+      int k = numeric::signed_index(numeric::bitrev11((i < 16) ? i : POINTS - 32 + i));
+      if (k >= -636 && k <= 635)
+        cfg.map[(k + 636) / 12] = 3;
+    end
+    cfg.offsets = '{-512, -512, 0, 511};
+    for (int g = 0; g < 4; g++)
+      cfg.steps[g] = rng.range(0, 65535);
+
+    // Find each trial's start of symbol and the beats that complete the segments releasing groups 0 and 1
+    // together and group 3
+    beats = lead;
+    for (int k = 0; k < trials; k++) begin
+      int prefix = (next_symbol[c] == 0) ? 176 : 144;
+      int first = 2 * beats + prefix;
+      sos_beat.push_back(beats);
+      sos_symbol.push_back(next_symbol[c]);
+      pair_beat.push_back(32 * ((first + cfg.offsets[0] + POINTS - 1) / 64) + 31);
+      late_beat.push_back(32 * ((first + cfg.offsets[3] + POINTS - 1) / 64) + 31);
+      beats += symbol_beats(next_symbol[c]);
+      next_symbol[c] = (next_symbol[c] + 1) % 14;
+    end
+    beats = late_beat[trials - 1] + 40;
+
+    // Stream one beat a cycle and hold back two releases. A window's input takes 2,048 cycles from at most 4
+    // after its issue, so group 3 waits 2,080 cycles for group 1's input to end and then for a phase not yet
+    // taken, and the next pair waits until groups 2 and 3 have ended theirs.
+    amplitude[c] = -1;
+    due = rx_cycle + 40;
+    put_packet(c, 1, 1, 1, cfg, real'(due));
+    due += 24;
+    for (int n = 0; n < beats; n++) begin
+      bit first = next_sos < trials && n == sos_beat[next_sos];
+      if (next_pair < trials && n == pair_beat[next_pair]) begin
+        while (1) begin
+          longint at = planned_cycle(due, open);
+          if (!open && (next_pair == 0 || (at - late_cycle >= 2090 && at - pair_cycle >= 4120)))
+            break;
+          due++;
+        end
+        pair_cycle = planned_cycle(due, open);
+        next_pair++;
+      end
+      if (next_late < trials && n == late_beat[next_late]) begin
+        while (1) begin
+          longint at = planned_cycle(due, open);
+          if (!open && at - pair_cycle >= 2080 && !phases[(at - pair_cycle) % 16])
+            break;
+          due++;
+        end
+        late_cycle = planned_cycle(due, open);
+        phases[(late_cycle - pair_cycle) % 16] = 1;
+        next_late++;
+      end
+      stage.push_back(sample_beat(c, first, first ? sos_symbol[next_sos] : rng.range(0, 15), real'(due)));
+      if (first)
+        next_sos++;
+      due++;
+    end
+    phases = '0;
+    timed_carrier = c;
+    timed_accepts.delete();
+    commit();
+    progress_wait("idle starts", 20000);
+    drain(30000);
+    model.resolve(core_cycle, 1);
+    timed_carrier = -1;
+
+    // Every window sent
+    $display("PROGRESS: idle starts: %0d windows armed, %0d sent", model.count_windows - windows_before,
+             model.count_sent - sent_before);
+    if (model.count_windows - windows_before != 4 * trials || model.count_sent - sent_before != 4 * trials)
+      fail($sformatf("idle starts: %0d of %0d windows sent", model.count_sent - sent_before, 4 * trials));
+    if (timed_accepts.size() != beats) begin
+      fail($sformatf("bench: %0d beats of carrier %0d accepted, not %0d", timed_accepts.size(), c, beats));
+      return;
+    end
+
+    // Final beats of groups 0 and 1 one cycle apart, each alone at the egress
+    for (int k = 0; k < trials; k++) begin
+      longint finals[2] = '{-1, -1};
+      longint previous[2] = '{0, 0};
+      longint pair_at = writer_cycle(timed_accepts[pair_beat[k]], open);
+      longint late_at = writer_cycle(timed_accepts[late_beat[k]], open);
+      int phase = int'((late_at - pair_at) % 16);
+      phases[phase] = 1;
+      for (int g = 0; g < 2; g++)
+        for (int i = final_first; i < final_log.size() && finals[g] < 0; i++)
+          if (final_log[i].carrier == c && final_log[i].symbol == sos_symbol[k] && final_log[i].group == g) begin
+            finals[g] = final_log[i].cycle;
+            previous[g] = final_log[i].previous;
+            final_first = (g == 1) ? i + 1 : final_first;
+          end
+      $display("PROGRESS: idle start %0d: group 3 released %0d cycles after groups 0 and 1 (phase %0d), their final beats %0d cycles apart",
+               k, late_at - pair_at, phase, finals[1] - finals[0]);
+      if (finals[0] < 0 || finals[1] < 0)
+        fail($sformatf("idle start %0d: no final beat of group %0d", k, (finals[0] < 0) ? 0 : 1));
+      else if (finals[0] - previous[0] < 2 || previous[1] != finals[0])
+        fail($sformatf("bench: idle start %0d: final beats of groups 0 and 1 not alone at the egress", k));
+      else if (finals[1] - finals[0] != 1)
+        fail($sformatf("idle start %0d: final beats of groups 0 and 1 %0d cycles apart, not 1, after the idle lane started group 3",
+                       k, finals[1] - finals[0]));
+    end
+    if (phases != '1)
+      fail($sformatf("bench: idle starts missed phases %b of the streaming lane's reads", ~phases));
   endtask
 
   task automatic run_test(string name);
