@@ -13,6 +13,53 @@ module fakeregfile_64x64 (
 
     reg [63:0] memory [0:63];
 
+    // Stuck bit chosen at run time
+    // The instance whose name contains +memory_defect reads bit +defect_bit as +defect_value, in the word
+    // +defect_address or, without it, in every word. Without +memory_defect the model reads as before.
+    string  defect_instance;
+    string  instance_name;
+    integer defect_bit;
+    integer defect_value;
+    integer defect_address;
+    integer position;
+    reg     defect_on = 1'b0;
+
+    initial begin
+        instance_name = $sformatf("%m");
+        if ($value$plusargs("memory_defect=%s", defect_instance) && defect_instance.len() > 0) begin
+            for (position = 0; position + defect_instance.len() <= instance_name.len(); position = position + 1) begin
+                if (instance_name.substr(position, position + defect_instance.len() - 1) == defect_instance) begin
+                    defect_on = 1'b1;
+                end
+            end
+        end
+        if (defect_on) begin
+            if (!$value$plusargs("defect_bit=%d", defect_bit) || defect_bit < 0 || defect_bit > 63) begin
+                $fatal(1, "%m: +defect_bit must name a data bit from 0 to 63");
+            end
+            if (!$value$plusargs("defect_value=%d", defect_value) || defect_value < 0 || defect_value > 1) begin
+                $fatal(1, "%m: +defect_value must be 0 or 1");
+            end
+            if (!$value$plusargs("defect_address=%d", defect_address)) begin
+                defect_address = -1;
+            end else if (defect_address < 0 || defect_address > 63) begin
+                $fatal(1, "%m: +defect_address must name a word from 0 to 63");
+            end
+            if (defect_address < 0) begin
+                $display("%m: defect planted, bit %0d stuck at %0d in every word", defect_bit, defect_value);
+            end else begin
+                $display("%m: defect planted, bit %0d stuck at %0d in word %0d", defect_bit, defect_value, defect_address);
+            end
+        end
+    end
+
+    function [63:0] read_word(input [5:0] address);
+        read_word = memory[address];
+        if (defect_on && (defect_address < 0 || address == defect_address)) begin
+            read_word[defect_bit] = defect_value[0];
+        end
+    endfunction
+
     // Write the bits that the mask selects
     always @(posedge wclk) begin
         if (wen_in) begin
@@ -23,7 +70,7 @@ module fakeregfile_64x64 (
     // Read into the output register; a word written at the same edge reads old
     always @(posedge rclk) begin
         if (ren_in) begin
-            rdata_out <= memory[raddr_in];
+            rdata_out <= read_word(raddr_in);
         end
     end
 
