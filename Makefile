@@ -258,6 +258,9 @@ check-scan:
 check-bist:
 	CHECK_DIR=$(abspath $(CHECK_DIR)) bash scripts/bist_netlist_sim.sh $(LEVEL) $(BUILD)/6_final.v
 
+check-bist-defects:
+	CHECK_DIR=$(abspath $(CHECK_DIR)) bash scripts/bist_defects.sh $(LEVEL) $(BUILD)/6_final.v
+
 check-xprop:
 	CHECK_DIR=$(abspath $(CHECK_DIR)) bash scripts/xprop_check.sh $(LEVEL) netlist $(BUILD)/6_final.v
 
@@ -268,7 +271,7 @@ check-metrics:
 	  METRICS_SPEF_SS=$(abspath $(BUILD)/6_final.spef) METRICS_SPEF_FF=$(abspath $(BUILD)/6_final.spef) \
 	  METRICS_THREADS=$(NUM_THREADS) $(OPENROAD) -no_splash -threads $(NUM_THREADS) -exit scripts/layout_metrics.tcl \
 	  2>&1 | tee $(LOGS)/metrics.log
-.PHONY: check-scan check-bist check-xprop check-metrics
+.PHONY: check-scan check-bist check-bist-defects check-xprop check-metrics
 
 # Hand-off views from the final routed database
 # Each corner and each mode is written in a session of its own. IR_REPORT

@@ -45,7 +45,7 @@ step() {
     return 1
 }
 
-# Check function: model and lane once, then the level's sign-off and reset check
+# Check function: model and lane once, then the level's sign-off, reset check and memory defects
 function_track() {
     local level=$1
     local build=$build_root/$level
@@ -60,6 +60,8 @@ function_track() {
 
     step "$level" xprop env CHECK_DIR="$build/checks" bash scripts/xprop_check.sh "$level" rtl
     step "$level" backlog env CHECK_DIR="$build/checks" bash scripts/backlog_check.sh "$level"
+
+    step "$level" bist-defects env CHECK_DIR="$build/checks" bash scripts/bist_defects.sh "$level" rtl
 
     echo done >"$results/$level.function.done"
 }
