@@ -157,8 +157,21 @@ proc free_place {x y width} {
   return $best
 }
 
-# Keep the router's state for the incremental route
-global_route -start_incremental
+# Worst setup slack through a gate and the drivers of its input nets
+# A new load on a net of the reset tree slows every path through that net,
+# so those paths count as much as the gate's own.
+proc edit_slack {gate} {
+  set slack [get_property [get_pins [$gate getName]/Y] slack_max]
+  foreach pin {A B} {
+    foreach iterm [[[$gate findITerm $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slack [expr {min($slack, [get_property $driver slack_max])}]
+      }
+    }
+  }
+  return $slack
+}
 
 # Find where a gate can go on the way to an endpoint pin
 # Repair buffers and inverter pairs between the enable's logic and the pin
@@ -209,69 +222,6 @@ proc insertion_points {iterm} {
 # Keep the router's state for the incremental route
 global_route -start_incremental
 
-# Find where a gate can go on the way to an endpoint pin
-# Repair buffers and inverter pairs between the enable's logic and the pin
-# pass it unchanged, so a gate can stand at the pin or at the input of such a
-# chain, wherever each net of the chain has one load. Each place is a net
-# and the one load that the gate takes over from it.
-proc insertion_points {iterm} {
-  set points {}
-  set load $iterm
-  set inversions 0
-  while {1} {
-    set net [$load getNet]
-    if {$inversions == 0} {
-      lappend points [list $net $load]
-    }
-    set loads 0
-    set driver NULL
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver $pin
-      } elseif {[$pin isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$driver eq "NULL" || ($loads != 1 && [llength $points] > 1) || [llength [$net getBTerms]] > 0} {
-      break
-    }
-    if {$loads != 1 && [llength $points] == 1 && $load ne $iterm} {
-      break
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^INV} $master]} {
-      set inversions [expr {1 - $inversions}]
-    } elseif {![regexp {^(BUF|HB)} $master]} {
-      break
-    }
-    set next NULL
-    foreach pin [$inst getITerms] {
-      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-        set next $pin
-      }
-    }
-    if {$next eq "NULL" || [llength $points] >= $::gate_places} {
-      break
-    }
-    # The chain's nets above the pin's own must feed the chain alone
-    set next_loads 0
-    foreach pin [[$next getNet] getITerms] {
-      if {[$pin isInputSignal]} {
-        incr next_loads
-      }
-    }
-    if {$next_loads != 1} {
-      break
-    }
-    set load $next
-  }
-  return $points
-}
-
-# Keep the router's state for the incremental route
-global_route -start_incremental
-
 # Make each edit
 # The gate takes over one load of a net and drives it from a net of its own.
 # Its place on the way to the pin, its threshold voltage and the leaf's net
@@ -285,6 +235,7 @@ set vt_gain 2.0
 set touched [dict create]
 set added {}
 set removed {}
+set swapped {}
 set index 0
 estimate_parasitics -placement
 foreach edit $edits {
@@ -339,7 +290,7 @@ foreach edit $edits {
       lassign $candidate leaf_net distance
       [$gate findITerm B] connect $leaf_net
       estimate_parasitics -placement
-      set slack [get_property [get_pins $name/Y] slack_max]
+      set slack [edit_slack $gate]
       if {$slack > $best_slack} {
         set best_slack $slack
         set best [list $net $load $leaf_net $distance $load_x $load_y]
@@ -362,11 +313,64 @@ foreach edit $edits {
     set first [$gate getMaster]
     $gate swapMaster [$db findMaster $master_name]
     estimate_parasitics -placement
-    set slack [get_property [get_pins $name/Y] slack_max]
+    set slack [edit_slack $gate]
     if {$slack > $best_slack + $vt_gain} {
       set best_slack $slack
     } else {
       $gate swapMaster $first
+    }
+  }
+
+  # Swap the cells beside the gate to super-low threshold where the margin needs it
+  # The driver of the gate's old input and the buffers and inverters between
+  # the gate and the endpoint keep their footprints and pins under a swap,
+  # so no wire changes.
+  set neighbours {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend neighbours [$iterm getInst]
+    }
+  }
+  set chain_load $load
+  while {[$chain_load getInst] ne $inst && [regexp {^(BUF|INV|HB)} [[[$chain_load getInst] getMaster] getName]]} {
+    set chain_inst [$chain_load getInst]
+    lappend neighbours $chain_inst
+    set chain_load NULL
+    foreach iterm [$chain_inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach next [[$iterm getNet] getITerms] {
+          if {[$next isInputSignal]} {
+            set chain_load $next
+          }
+        }
+      }
+    }
+    if {$chain_load eq "NULL"} {
+      break
+    }
+  }
+  foreach neighbour $neighbours {
+    if {$best_slack >= $eco_setup_margin} {
+      break
+    }
+    set first [$neighbour getMaster]
+    if {![regsub {_(L|R)$} [$first getName] {_SL} faster]} {
+      continue
+    }
+    set faster_master [$db findMaster $faster]
+    if {$faster_master eq "NULL"} {
+      continue
+    }
+    $neighbour swapMaster $faster_master
+    estimate_parasitics -placement
+    set slack [edit_slack $gate]
+    if {$slack > $best_slack + $vt_gain} {
+      puts [format "functional_eco: %s swapped from %s to %s, %.1f to %.1f ps estimated" \
+        [$neighbour getName] [$first getName] $faster $best_slack $slack]
+      set best_slack $slack
+      lappend swapped [$neighbour getName]
+    } else {
+      $neighbour swapMaster $first
     }
   }
   estimate_parasitics -placement
@@ -453,14 +457,14 @@ set summary [open $build/6_final_eco.rpt w]
 foreach line [list \
   "cells added: $cells_added ([join $added {, }])" \
   "fill cells removed for them: [llength $removed], added in the gaps left: $fill_added" \
-  "start cells removed: $cells_removed, resized: $cells_resized, moved: $cells_moved" \
+  "start cells removed: $cells_removed, resized: $cells_resized ([join $swapped {, }]), moved: $cells_moved" \
   "nets routed again: [dict size $touched] ([join [dict keys $touched] {, }])" \
   "router violations: $violations"] {
   puts "functional_eco: $line"
   puts $summary $line
 }
 close $summary
-if {$cells_moved > 0 || $cells_resized > 0 || $cells_removed != [llength $removed]} {
+if {$cells_moved > 0 || $cells_resized != [llength $swapped] || $cells_removed != [llength $removed]} {
   error "functional_eco: start cells were moved, resized or removed"
 }
 
