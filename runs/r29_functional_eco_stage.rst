@@ -15,6 +15,14 @@ gate each needs:
    eco_diff: macro:u_lane0.u_stage4.u_regfile.u_macro/ren_in[0]: and with reg:u_core_reset_core.held$_DFF_P_
    eco_diff: PASS: 15 edits written to build/ulrx_eco/eco_edits.txt
 
+The comparison is by simulation and not a proof: a change that shows in
+fewer than about one of 1,024 random vectors could pass unseen, and the
+equivalence check of the ECO's netlist against the patched RTL then fails.
+It was seen to fail on a copy of the released netlist with the AND2x2
+``_083167_`` made an OR2x2: "10 changed", then "FAIL:
+reg:u_ingress_fifo.write_binary[0]$_DFFE_PP_/D changed in a way that no
+single gate with one leaf gives", exit 1.
+
 That is one AND gate with the core reset at every memory enable pin: 8 bank
 and 7 delay-line pins in ``ulrx``, 16 and 14 in ``ulrx_dual``. The reset is
 the output of ``u_core_reset_core``'s last register (``held``), which reaches
