@@ -29,3 +29,18 @@ ulrx_dual,setup_slack_ns,0.003667
 ulrx_dual,synth_cells,128382
 ulrx_dual,timed_endpoints,148494
 ulrx_dual,wire_length_um,1.6618e+06
+ulrx_eco,bench_missed_windows,0
+ulrx_eco,bench_window_cycles,2048
+ulrx_eco,cell_area_um2,13251.3
+ulrx_eco,core_area_um2,66942.8
+ulrx_eco,die_area_um2,68132.8
+ulrx_eco,excepted_endpoints,436
+ulrx_eco,exceptions,27
+ulrx_eco,hold_slack_ns,0.007298
+ulrx_eco,max_delays_ns,0.709
+ulrx_eco,period_ns,0.709
+ulrx_eco,power_mw,124.175
+ulrx_eco,setup_slack_ns,0.015163
+ulrx_eco,synth_cells,68236
+ulrx_eco,timed_endpoints,81182
+ulrx_eco,wire_length_um,703934
