@@ -47,7 +47,8 @@ START_LEVEL  := $(ECO_START_$(LEVEL))
 ifneq ($(START_LEVEL),)
 START_BUILD  ?= build/$(START_LEVEL)
 ECO_SOURCE   := $(BUILD)/source
-RTL_FILES    ?= $(patsubst $(CURDIR)/rtl/%,$(abspath $(ECO_SOURCE))/rtl/%,$(RELEASED_RTL))
+# The patched copy wins over an RTL_FILES that a calling make exported
+RTL_FILES    := $(patsubst $(CURDIR)/rtl/%,$(abspath $(ECO_SOURCE))/rtl/%,$(RELEASED_RTL))
 endif
 RTL_FILES    ?= $(RELEASED_RTL)
 SDC          ?= $(firstword $(wildcard $(CURDIR)/constraints/ulrx_func.sdc) $(CURDIR)/$(BUILD)/ulrx_scratch.sdc)

@@ -28,7 +28,9 @@ def main():
     stage = args.log.stem
     print(f"stage: level {args.level}, {args.log}")
 
-    # Read the pending list and the stage's summary line
+    # Read the pending list and the stage's own summary line
+    # A stage log can also hold the summary of its start (the ECO's
+    # eco_before), which must not stand in for the stage's result.
     config = Path(__file__).resolve().parent.parent / "signoff" / f"{args.level}.toml"
     if not config.is_file():
         print(f"stage: FAIL no level {args.level} ({config} is missing)")
@@ -42,7 +44,7 @@ def main():
     found = None
     for line in lines:
         match = SUMMARY.match(line)
-        if match:
+        if match and match.group(1) == stage:
             found = match
     if found is None:
         print(f"stage: FAIL no slack summary in {args.log}")
@@ -52,7 +54,7 @@ def main():
     shift = None
     for line in lines:
         match = SHIFT.match(line)
-        if match:
+        if match and match.group(1) == stage:
             shift = match
     if shift is None and not args.setup_only:
         print(f"stage: FAIL no shift slack summary in {args.log}")

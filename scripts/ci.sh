@@ -7,8 +7,9 @@ cd "$(dirname "$0")/.."
 # The function sign-off and the layout of a level run at once, because
 # either alone takes most of the half hour that CI aims at. make ci exports
 # the default level's LEVEL and LANES, which would override the other
-# level's in every make call below.
-unset LEVEL LANES
+# level's in every make call below, and its RTL_FILES, which would give an
+# ECO level the released RTL.
+unset LEVEL LANES RTL_FILES
 levels=${CI_LEVELS:-ulrx ulrx_dual}
 threads=${CI_THREADS:-4}
 function_jobs=${CI_FUNCTION_JOBS:-3}
