@@ -85,6 +85,36 @@ static drop, VDD / VSS                         2.03 / 2.09 %         1.82 / 1.58
 scan chains 1 to 31                            577 or 578 flops      565 or 566 flops
 =============================================  ====================  ====================
 
+ECO layouts
+-----------
+
+Release 2.0 enables a memory for one cycle while the logic that drives it
+enters reset ("Micrometer-ULRX", section "Open items"). The ECO levels
+``ulrx_eco`` and ``ulrx_dual_eco`` mend it on the released layouts with one
+AND gate with the core reset at each memory enable pin, 15 gates in
+``ulrx`` and 30 in ``ulrx_dual``, placed on the sites of fill cells. The
+sign-off command's frozen check found no change of placement, clock tree,
+pins, pin order or outline against the release layouts, so the outline,
+keep-out, pins, bumps, grid, clocks and port budgets of these notes stand
+for the ECO layouts too. Their hand-off views are built the same way, from
+``build/ulrx_eco`` and ``build/ulrx_dual_eco``.
+
+==============================  ======================  ======================
+Figure of ``ulrx``              Run r25 (2.0)           Run r30 (ECO)
+==============================  ======================  ======================
+sign-off verdict                SIGNOFF PASS            SIGNOFF PASS
+setup, ``func``, SS             +15.2 ps                +15.2 ps
+hold, ``func`` and ``shift``    +7.3 ps                 +7.3 ps
+static drop, VDD / VSS          1.82 / 1.58 %           1.82 / 1.58 %
+workload power at SS            124.2 mW                124.2 mW
+cells in the final layout       78,815                  78,830
+==============================  ======================  ======================
+
+Run r30 gave SIGNOFF PASS for the ECO of ``ulrx``, and its own checks
+passed except the floorplan check, which finds a scan-enable net of 100 pins
+that release 2.0's layout already has. The ECO is therefore not signed off,
+and it is not released.
+
 Carriers and instances
 ----------------------
 
