@@ -99,21 +99,24 @@ keep-out, pins, bumps, grid, clocks and port budgets of these notes stand
 for the ECO layouts too. Their hand-off views are built the same way, from
 ``build/ulrx_eco`` and ``build/ulrx_dual_eco``.
 
-==============================  ======================  ======================
-Figure of ``ulrx``              Run r25 (2.0)           Run r30 (ECO)
-==============================  ======================  ======================
-sign-off verdict                SIGNOFF PASS            SIGNOFF PASS
-setup, ``func``, SS             +15.2 ps                +15.2 ps
-hold, ``func`` and ``shift``    +7.3 ps                 +7.3 ps
-static drop, VDD / VSS          1.82 / 1.58 %           1.82 / 1.58 %
-workload power at SS            124.2 mW                124.2 mW
-cells in the final layout       78,815                  78,830
-==============================  ======================  ======================
+==============================  ==================  ==================  ==================  ==================
+Figure                          ``ulrx_dual``, r24  ``ulrx_dual_eco``,  ``ulrx``, r25       ``ulrx_eco``, r30
+                                                    r31
+==============================  ==================  ==================  ==================  ==================
+sign-off verdict                SIGNOFF PASS        SIGNOFF OPEN        SIGNOFF PASS        SIGNOFF PASS
+setup, ``func``, SS             +3.7 ps             +3.5 ps             +15.2 ps            +15.2 ps
+hold, ``func`` and ``shift``    +7.0 ps             +7.0 ps             +7.3 ps             +7.3 ps
+static drop, VDD / VSS          1.69 / 2.09 %       1.69 / 2.09 %       1.82 / 1.58 %       1.82 / 1.58 %
+workload power at SS            247.3 mW            247.3 mW            124.2 mW            124.2 mW
+cells in the final layout       157,548             157,578             78,815              78,830
+==============================  ==================  ==================  ==================  ==================
 
-Run r30 gave SIGNOFF PASS for the ECO of ``ulrx``, and its own checks
-passed except the floorplan check, which finds a scan-enable net of 100 pins
-that release 2.0's layout already has. The ECO is therefore not signed off,
-and it is not released.
+Run r31 left the ECO of ``ulrx_dual`` open on its goal of nets routed
+again (125 against 90), and every other check of the sign-off command
+passed. Run r30 gave SIGNOFF PASS for the ECO of ``ulrx``, and its own
+checks passed except the floorplan check, which finds a scan-enable net of
+100 pins that the release layout of ``ulrx`` already has. Neither ECO is
+signed off or released.
 
 Carriers and instances
 ----------------------
