@@ -29,6 +29,21 @@ ulrx_dual,setup_slack_ns,0.003667
 ulrx_dual,synth_cells,128382
 ulrx_dual,timed_endpoints,148494
 ulrx_dual,wire_length_um,1.6618e+06
+ulrx_dual_eco,bench_missed_windows,0
+ulrx_dual_eco,bench_window_cycles,2048
+ulrx_dual_eco,cell_area_um2,25661.8
+ulrx_dual_eco,core_area_um2,123311
+ulrx_dual_eco,die_area_um2,124925
+ulrx_dual_eco,excepted_endpoints,436
+ulrx_dual_eco,exceptions,27
+ulrx_dual_eco,hold_slack_ns,0.006992
+ulrx_dual_eco,max_delays_ns,0.709
+ulrx_dual_eco,period_ns,0.709
+ulrx_dual_eco,power_mw,247.344
+ulrx_dual_eco,setup_slack_ns,0.003545
+ulrx_dual_eco,synth_cells,127828
+ulrx_dual_eco,timed_endpoints,148494
+ulrx_dual_eco,wire_length_um,1.66205e+06
 ulrx_eco,bench_missed_windows,0
 ulrx_eco,bench_window_cycles,2048
 ulrx_eco,cell_area_um2,13251.3
