@@ -34,6 +34,29 @@ set from the change before the ECO was made and is kept. Holding the other
 wires while the touched nets are routed (as special nets in a scratch
 session, with their wiring spliced back) was not tried.
 
+Own checks
+----------
+
+.. code-block:: text
+
+     clean     pass       0 s  build/ulrx_dual_eco and build/ulrx_dual emptied
+     flow      pass     661 s  see build/ulrx_dual_eco/logs/signoff_flow.log
+     command   FAIL    8366 s  SIGNOFF OPEN ulrx_dual_eco (not signed off): 28 passed; open: goals; ...
+     scan      pass       9 s  scan: PASS (ulrx_dual_eco)
+     bist      pass      10 s  bist: PASS (ulrx_dual_eco, 26 SRAMs)
+     xprop     pass       2 s  xprop: PASS (ulrx_dual_eco, netlist)
+     metrics   pass     518 s  metrics: PASS (ulrx_dual_eco)
+     floorplan pass      13 s  see build/ulrx_dual_eco/logs/signoff_floorplan.log
+     defects   pass     791 s  see build/ulrx_dual_eco/logs/signoff_defects.log
+     handoff   pass     397 s  handoff: PASS: 12 views in build/ulrx_dual_eco/handoff
+   signoff: FAIL: 1 of 9 steps failed
+
+The step counts the command as failed because its verdict is OPEN and not
+PASS. Every own check passed on the ECO's netlist and layout: the floorplan
+check (largest scan-enable fanout 48), the memory test with planted defects
+(79 cases, every memory reported under its own id) and the hand-off
+read-back (9 of 9 sessions).
+
 Before and after
 ----------------
 
