@@ -171,12 +171,29 @@ $(BUILD)/eco_edits.txt: $(STAMPS)/eco_edits.sha
 	  --liberty '$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*' --output $@ 2>&1 | tee $(LOGS)/eco_edits.log
 
 # Functional ECO on the released final database
-$(STAMPS)/functional_eco.sha: $(START_BUILD)/6_final.odb $(BUILD)/eco_edits.txt FORCE
+$(STAMPS)/eco_placed.sha: $(START_BUILD)/6_final.odb $(BUILD)/eco_edits.txt FORCE
 	$(call stamp,$(START_BUILD)/6_final.odb $(BUILD)/eco_edits.txt $(FLOW_SETTINGS) flow/functional_eco.tcl)
 
-$(BUILD)/6_final.odb: $(STAMPS)/functional_eco.sha
+$(BUILD)/6_eco_placed.def: $(STAMPS)/eco_placed.sha
 	ECO_START_DB=$(abspath $(START_BUILD))/6_final.odb ECO_EDITS=$(abspath $(BUILD))/eco_edits.txt \
-	  $(LAYOUT) flow/functional_eco.tcl 2>&1 | tee $(LOGS)/6_final.log
+	  $(LAYOUT) flow/functional_eco.tcl 2>&1 | tee $(LOGS)/6_eco_placed.log
+
+# Route the ECO's nets with all other wires held
+$(STAMPS)/eco_routed.sha: $(BUILD)/6_eco_placed.def FORCE
+	$(call stamp,$(BUILD)/6_eco_placed.def $(BUILD)/6_eco_touched.txt $(BUILD)/6_eco_route.guide $(FLOW_SETTINGS) flow/eco_route.tcl)
+
+$(BUILD)/6_eco_routed.def: $(STAMPS)/eco_routed.sha
+	$(LAYOUT) flow/eco_route.tcl 2>&1 | tee $(LOGS)/6_eco_routed.log
+
+# Splice the new wires into the placed change, fill and time it
+$(STAMPS)/functional_eco.sha: $(BUILD)/6_eco_routed.def FORCE
+	$(call stamp,$(BUILD)/6_eco_placed.def $(BUILD)/6_eco_routed.def $(BUILD)/6_eco_rerouted.txt $(BUILD)/6_eco_added.txt \
+	  scripts/def_splice.py $(FLOW_SETTINGS) flow/eco_finish.tcl)
+
+$(BUILD)/6_final.odb: $(STAMPS)/functional_eco.sha
+	$(PYTHON_EXE) scripts/def_splice.py $(BUILD)/6_eco_placed.def $(BUILD)/6_eco_routed.def $(BUILD)/6_eco_rerouted.txt \
+	  --output $(BUILD)/6_eco_spliced.def 2>&1 | tee $(LOGS)/6_eco_spliced.log
+	$(LAYOUT) flow/eco_finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 endif
 
 # GDS with the macros' views

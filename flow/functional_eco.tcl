@@ -219,7 +219,10 @@ proc insertion_points {iterm} {
   return $points
 }
 
-# Keep the router's state for the incremental route
+# Keep the global router's state for the new routes
+# The router's session that holds every other wire sees none of them in
+# global routing, so the new routes' layers are chosen here, on the real
+# occupancy, and handed over as guides.
 global_route -start_incremental
 
 # Make each edit
@@ -398,45 +401,105 @@ foreach edit $edits {
     $best_slack [expr {$x / double($dbu)}] [expr {$row_y / double($dbu)}]]
   incr index
 }
-global_connect
 
-# Route the touched nets again
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Split scan-enable nets beyond the floorplan check's fanout
+# Timing repair in the released one-lane layout left one net of the tree
+# with 100 pins against 96. A buffer of the driver's size takes over the
+# half of its loads on the far side from the driver.
+set enable_limit [expr {4 * $scan_enable_fanout}]
+set queue [list [[$block findBTerm test_scan_en] getNet]]
+set split_index 0
+while {[llength $queue] > 0} {
+  set queue [lassign $queue net]
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok load_x load_y
+      lappend loads [list $iterm $load_x $load_y]
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
   }
-}
-global_route -end_incremental
-detailed_route -output_drc $build/6_final_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-set violations [detailed_route_num_drvs]
-puts "functional_eco: [dict size $touched] nets routed again, $violations router violations"
+  if {[llength [$net getITerms]] <= $enable_limit} {
+    continue
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "functional_eco: scan-enable net [$net getName] has [llength [$net getITerms]] pins and no buffer to copy"
+  }
 
-# Fill the sites that the gates left
-set fillers {}
-foreach tag $vt_tags {
-  foreach size {10 6 4 2 1} {
-    lappend fillers DECAPx${size}_ASAP7_75t_$tag
+  # Take the far half along the loads' longer side
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set half [expr {[llength $sorted] / 2}]
+  if {$driver_at > [lindex $sorted $half $axis]} {
+    set moved [lrange $sorted 0 [expr {$half - 1}]]
+  } else {
+    set moved [lrange $sorted end-[expr {$half - 1}] end]
   }
-  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+  set sum_x 0
+  set sum_y 0
+  foreach load $moved {
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+  }
+  set center_x [expr {int($sum_x / [llength $moved])}]
+  set center_y [expr {int($sum_y / [llength $moved])}]
+
+  # Buffer the far half
+  set master [[$driver getInst] getMaster]
+  set name eco_enable_buffer_$split_index
+  set buffer [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block eco_enable_net_$split_index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  foreach load $moved {
+    set iterm [lindex $load 0]
+    set load_inst [$iterm getInst]
+    set held [$load_inst isDoNotTouch]
+    $load_inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $new_net
+    $load_inst setDoNotTouch $held
+  }
+  lassign [free_place $center_x $center_y [$master getWidth]] row_y run
+  set x [lindex $run 0 0]
+  foreach cell $run {
+    set fill [lindex $cell 2]
+    lappend removed [$fill getName]
+    dict set fill_rows $row_y [lsearch -all -inline -not -exact -index 0 [dict get $fill_rows $row_y] [lindex $cell 0]]
+    odb::dbInst_destroy $fill
+  }
+  $buffer setOrient [dict get $row_orient $row_y]
+  $buffer setLocation $x $row_y
+  $buffer setPlacementStatus FIRM
+  lappend added $name
+  foreach touched_net [list $net $new_net] {
+    dict set touched [$touched_net getName] $touched_net
+  }
+  puts [format "functional_eco: %s: %s %s takes %d of %d loads, at (%.2f, %.2f)" \
+    [$net getName] [$master getName] $name [llength $moved] [llength $loads] \
+    [expr {$x / double($dbu)}] [expr {$row_y / double($dbu)}]]
+  incr split_index
 }
-filler_placement -prefix ECO_FILL_ $fillers
 global_connect
-check_placement -verbose
 
 # Count what changed against the start
 set cells_added 0
 set cells_resized 0
 set cells_moved 0
-set fill_added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start_cells $name]} {
-    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-      incr fill_added
-    } else {
-      incr cells_added
-    }
+    incr cells_added
     continue
   }
   lassign [dict get $start_cells $name] master location orient
@@ -453,46 +516,83 @@ foreach name [dict keys $start_cells] {
     incr cells_removed
   }
 }
-set summary [open $build/6_final_eco.rpt w]
+if {$cells_added != [llength $added] || $cells_moved > 0 || $cells_resized != [llength $swapped] || $cells_removed != [llength $removed]} {
+  error "functional_eco: start cells were moved, resized or removed"
+}
+
+# Take the touched nets' wires off
+# Their shapes are kept to widen the guides below.
+set old_shapes [dict create]
+set shape [odb::dbShape]
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    set box [$shape getBox]
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layers [list [$via getBottomLayer] [$via getTopLayer]]
+    } else {
+      set layers [list [$shape getTechLayer]]
+    }
+    foreach layer $layers {
+      dict lappend old_shapes [$net getName] "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [$layer getName]"
+    }
+  }
+  odb::dbWire_destroy $wire
+}
+
+# Write the placed change for the router
+set summary [open $build/6_eco_placed.rpt w]
 foreach line [list \
   "cells added: $cells_added ([join $added {, }])" \
-  "fill cells removed for them: [llength $removed], added in the gaps left: $fill_added" \
+  "fill cells removed for them: [llength $removed]" \
   "start cells removed: $cells_removed, resized: $cells_resized ([join $swapped {, }]), moved: $cells_moved" \
   "nets routed again: [dict size $touched] ([join [dict keys $touched] {, }])" \
-  "router violations: $violations"] {
+  [format "slack before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]] {
   puts "functional_eco: $line"
   puts $summary $line
 }
 close $summary
-if {$cells_moved > 0 || $cells_resized != [llength $swapped] || $cells_removed != [llength $removed]} {
-  error "functional_eco: start cells were moved, resized or removed"
-}
+set list_file [open $build/6_eco_touched.txt w]
+puts $list_file [join [dict keys $touched] "\n"]
+close $list_file
+set list_file [open $build/6_eco_added.txt w]
+puts $list_file [join $added "\n"]
+close $list_file
+write_def $build/6_eco_placed.def
 
-# Write the final views
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
-write_verilog -include_pwr_gnd $build/6_final_pg.v
-write_sdc $build/6_final.sdc
+# Route the new nets globally for their guides
+# The global router also takes wires off neighbouring nets where the new
+# routes crowd them, so the DEF above is written first and keeps them.
+global_route -end_incremental
+write_guides $build/6_eco_route.guide
 
-# Time the changed layout on its extracted wires
-extract_for_timing 6_final
-read_func_mode
-set_mode shift
-read_sdc $shift_sdc_file
-set_mode func
-report_stage 6_final
-check_port_buffers
-set setup_after [worst_slack -max -corner slow]
-set hold_after [tcl::mathfunc::min {*}[lmap scene {fast shift_slow shift_fast} {worst_slack -min -scene $scene}]]
-puts [format "functional_eco: setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps" \
-  $setup_before $setup_after $hold_before $hold_after]
-
-# Report the paths through the new gates
-foreach name $added {
-  report_checks -through [get_pins $name/Y] -corner slow -path_delay max -digits 1 >> $build/6_final_eco_paths.rpt
-  report_checks -through [get_pins $name/Y] -corner fast -path_delay min -digits 1 >> $build/6_final_eco_paths.rpt
+# Widen each net's guides by its released wires
+# The global router plans on moving neighbours that the router's session
+# holds, so a net can find its guide shut. Its old tracks are free there: a
+# 75 um run on M6 whose guide was full came back on M4, 15 ps slower.
+set guide_file [open $build/6_eco_route.guide]
+set guides [split [read $guide_file] "\n"]
+close $guide_file
+set guide_file [open $build/6_eco_route.guide w]
+set current ""
+foreach line $guides {
+  if {$line eq ")" && [dict exists $old_shapes $current]} {
+    puts $guide_file [join [dict get $old_shapes $current] "\n"]
+  }
+  if {[llength $line] == 1 && $line ni {( )}} {
+    set current $line
+  }
+  if {$line ne "" || $current ne ""} {
+    puts $guide_file $line
+  }
 }
-if {$violations > 0} {
-  error "functional_eco: $violations router violations remain, see 6_final_eco_drc.rpt"
-}
+close $guide_file
