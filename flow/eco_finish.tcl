@@ -36,6 +36,10 @@ foreach name $touched {
 }
 
 # Fill the sites that the new cells left
+# A DEF carries no global connection rules, so they are set again for the
+# new fill cells' supply pins.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set fillers {}
 foreach tag $vt_tags {
   foreach size {10 6 4 2 1} {
