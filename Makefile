@@ -172,11 +172,13 @@ $(BUILD)/eco_edits.txt: $(STAMPS)/eco_edits.sha
 
 # Functional ECO on the released final database
 $(STAMPS)/eco_placed.sha: $(START_BUILD)/6_final.odb $(BUILD)/eco_edits.txt FORCE
-	$(call stamp,$(START_BUILD)/6_final.odb $(BUILD)/eco_edits.txt $(FLOW_SETTINGS) flow/functional_eco.tcl)
+	$(call stamp,$(START_BUILD)/6_final.odb $(BUILD)/eco_edits.txt $(FLOW_SETTINGS) flow/functional_eco.tcl scripts/def_trim.py)
 
 $(BUILD)/6_eco_placed.def: $(STAMPS)/eco_placed.sha
 	ECO_START_DB=$(abspath $(START_BUILD))/6_final.odb ECO_EDITS=$(abspath $(BUILD))/eco_edits.txt \
 	  $(LAYOUT) flow/functional_eco.tcl 2>&1 | tee $(LOGS)/6_eco_placed.log
+	$(PYTHON_EXE) scripts/def_trim.py $(BUILD)/6_eco_kept.def $(BUILD)/6_eco_lost_pins.txt \
+	  --output $@ 2>&1 | tee -a $(LOGS)/6_eco_placed.log
 
 # Route the ECO's nets with all other wires held
 $(STAMPS)/eco_routed.sha: $(BUILD)/6_eco_placed.def FORCE

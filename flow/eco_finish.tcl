@@ -58,7 +58,15 @@ foreach inst [$block getInsts] {
 }
 
 # Time the changed layout on its extracted wires
+# Extraction names every net whose metal misses a pin, which would be a
+# touched net that the router left unfinished.
+utl::teeStringBegin
 extract_for_timing 6_final
+set extraction [utl::teeStringEnd]
+set open_nets [regexp -all -inline {RCX-0570\] Net (\S+) is open} $extraction]
+if {[llength $open_nets] > 0} {
+  error "eco_finish: [expr {[llength $open_nets] / 2}] nets are open, first [lindex $open_nets 1]"
+}
 read_func_mode
 set_mode shift
 read_sdc $shift_sdc_file

@@ -236,6 +236,7 @@ set leaf_tries 12
 set gate_places 4
 set vt_gain 2.0
 set touched [dict create]
+set lost_pins {}
 set added {}
 set removed {}
 set swapped {}
@@ -305,6 +306,7 @@ foreach edit $edits {
     $load connect $net
   }
   lassign $best net load leaf_net distance load_x load_y
+  lappend lost_pins [list [$net getName] $load]
   $load disconnect
   $load connect $new_net
   [$gate findITerm A] connect $net
@@ -466,6 +468,7 @@ while {[llength $queue] > 0} {
     set load_inst [$iterm getInst]
     set held [$load_inst isDoNotTouch]
     $load_inst setDoNotTouch 0
+    lappend lost_pins [list [$net getName] $iterm]
     $iterm disconnect
     $iterm connect $new_net
     $load_inst setDoNotTouch $held
@@ -520,7 +523,52 @@ if {$cells_added != [llength $added] || $cells_moved > 0 || $cells_resized != [l
   error "functional_eco: start cells were moved, resized or removed"
 }
 
-# Take the touched nets' wires off
+# Keep the touched nets' old wires for the router
+# A touched net keeps its wires but for those on the pins it lost, which
+# scripts/def_trim.py takes off the DEF, and the router only completes it.
+# Routed again from nothing among held wires, a 75 um run that the released
+# layout has on M6 came back on M4, 15 ps slower.
+set lost_file [open $build/6_eco_lost_pins.txt w]
+foreach lost $lost_pins {
+  lassign $lost name iterm
+  set box [$iterm getBBox]
+  set layers {}
+  foreach pin [[$iterm getMTerm] getMPins] {
+    foreach geometry [$pin getGeometry] {
+      set layer [$geometry getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] ni $layers} {
+        lappend layers [$layer getName]
+      }
+    }
+  }
+  foreach layer $layers {
+    puts $lost_file "$name $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+close $lost_file
+
+# Write the placed change for the router
+set summary [open $build/6_eco_placed.rpt w]
+foreach line [list \
+  "cells added: $cells_added ([join $added {, }])" \
+  "fill cells removed for them: [llength $removed]" \
+  "start cells removed: $cells_removed, resized: $cells_resized ([join $swapped {, }]), moved: $cells_moved" \
+  "nets routed again: [dict size $touched] ([join [dict keys $touched] {, }])" \
+  "pins taken off their nets: [llength $lost_pins]" \
+  [format "slack before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]] {
+  puts "functional_eco: $line"
+  puts $summary $line
+}
+close $summary
+set list_file [open $build/6_eco_touched.txt w]
+puts $list_file [join [dict keys $touched] "\n"]
+close $list_file
+set list_file [open $build/6_eco_added.txt w]
+puts $list_file [join $added "\n"]
+close $list_file
+write_def $build/6_eco_kept.def
+
+# Take the touched nets' wires off for the global router
 # Their shapes are kept to widen the guides below.
 set old_shapes [dict create]
 set shape [odb::dbShape]
@@ -548,26 +596,6 @@ foreach net [dict values $touched] {
   }
   odb::dbWire_destroy $wire
 }
-
-# Write the placed change for the router
-set summary [open $build/6_eco_placed.rpt w]
-foreach line [list \
-  "cells added: $cells_added ([join $added {, }])" \
-  "fill cells removed for them: [llength $removed]" \
-  "start cells removed: $cells_removed, resized: $cells_resized ([join $swapped {, }]), moved: $cells_moved" \
-  "nets routed again: [dict size $touched] ([join [dict keys $touched] {, }])" \
-  [format "slack before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]] {
-  puts "functional_eco: $line"
-  puts $summary $line
-}
-close $summary
-set list_file [open $build/6_eco_touched.txt w]
-puts $list_file [join [dict keys $touched] "\n"]
-close $list_file
-set list_file [open $build/6_eco_added.txt w]
-puts $list_file [join $added "\n"]
-close $list_file
-write_def $build/6_eco_placed.def
 
 # Route the new nets globally for their guides
 # The global router also takes wires off neighbouring nets where the new
