@@ -116,5 +116,5 @@ The floorplan check on the one-lane layout gave "test_scan_en buffered to
 18828 SE pins, largest fanout 55". The sign-off command's frozen check on
 the two-lane layout of trial 2 gave 0 changes of placement, clock tree,
 pins, pin order and outline, 30 cells added, 16 resized and 89 nets routed
-again, against the goal of 90. The sign-off runs of commit ``e64363c`` judge
-the layouts of trial 6.
+again, against the goal of 90. The release runs r33 and r34, of commit
+``0f4cc80``, judge the layouts of trial 6.
