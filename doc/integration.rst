@@ -89,34 +89,31 @@ ECO layouts
 -----------
 
 Release 2.0 enables a memory for one cycle while the logic that drives it
-enters reset ("Micrometer-ULRX", section "Open items"). The ECO levels
-``ulrx_eco`` and ``ulrx_dual_eco`` mend it on the released layouts with one
-AND gate with the core reset at each memory enable pin, 15 gates in
-``ulrx`` and 30 in ``ulrx_dual``, placed on the sites of fill cells. The
-sign-off command's frozen check found no change of placement, clock tree,
-pins, pin order or outline against the release layouts, so the outline,
-keep-out, pins, bumps, grid, clocks and port budgets of these notes stand
-for the ECO layouts too. Their hand-off views are built the same way, from
-``build/ulrx_eco`` and ``build/ulrx_dual_eco``.
+enters reset ("Micrometer-ULRX", section "Open items"). Release 2.1 mends it
+on the released layouts with one AND gate with the core reset at each memory
+enable pin, 15 gates in ``ulrx_eco`` and 30 in ``ulrx_dual_eco``, placed on
+the sites of fill cells, and ``ulrx_eco`` gains one buffer that splits a
+scan-enable net of 100 pins. The sign-off command's frozen check found no
+change of placement, clock tree, pins, pin order or outline against the
+release layouts, so the outline, keep-out, pins, bumps, grid, clocks and
+port budgets of these notes stand for the ECO layouts too. Their hand-off
+views are built the same way, from ``build/ulrx_eco`` and
+``build/ulrx_dual_eco``.
 
 ==============================  ==================  ==================  ==================  ==================
-Figure                          ``ulrx_dual``, r24  ``ulrx_dual_eco``,  ``ulrx``, r25       ``ulrx_eco``, r30
-                                                    r31
+Figure                          ``ulrx_dual``, r24  ``ulrx_dual_eco``,  ``ulrx``, r25       ``ulrx_eco``, r34
+                                                    r33
 ==============================  ==================  ==================  ==================  ==================
-sign-off verdict                SIGNOFF PASS        SIGNOFF OPEN        SIGNOFF PASS        SIGNOFF PASS
-setup, ``func``, SS             +3.7 ps             +3.5 ps             +15.2 ps            +15.2 ps
-hold, ``func`` and ``shift``    +7.0 ps             +7.0 ps             +7.3 ps             +7.3 ps
+sign-off verdict                SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS
+setup, ``func``, SS             +3.7 ps             +3.7 ps             +15.2 ps            +15.2 ps
+hold, ``func`` and ``shift``    +7.0 ps             +6.7 ps             +7.3 ps             +7.3 ps
 static drop, VDD / VSS          1.69 / 2.09 %       1.69 / 2.09 %       1.82 / 1.58 %       1.82 / 1.58 %
 workload power at SS            247.3 mW            247.3 mW            124.2 mW            124.2 mW
-cells in the final layout       157,548             157,578             78,815              78,830
+cells in the final layout       157,548             157,578             78,815              78,831
 ==============================  ==================  ==================  ==================  ==================
 
-Run r31 left the ECO of ``ulrx_dual`` open on its goal of nets routed
-again (125 against 90), and every other check of the sign-off command
-passed. Run r30 gave SIGNOFF PASS for the ECO of ``ulrx``, and its own
-checks passed except the floorplan check, which finds a scan-enable net of
-100 pins that the release layout of ``ulrx`` already has. Neither ECO is
-signed off or released.
+Runs r33 and r34 are release runs from a clean checkout, with the project's
+own checks and the hand-off read-back after them.
 
 Carriers and instances
 ----------------------
