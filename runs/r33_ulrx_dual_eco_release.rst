@@ -3,7 +3,7 @@ Release run of the two-lane ECO
 
 Run r33 is ``SIGNOFF_ARGS=--release SIGNOFF_JOBS=6 make signoff
 LEVEL=ulrx_dual_eco`` from a clean checkout of commit ``0f4cc80``, beside
-the one-lane run r34 (4 jobs) and, for its last half hour, a rehearsal of
+the one-lane run r34 (4 jobs) and, for its last 45 minutes, a rehearsal of
 continuous integration. It rebuilt the final layout of ``ulrx_dual`` from
 the released RTL, applied the ECO of run r32, ran the sign-off command on
 ``signoff/ulrx_dual_eco.toml`` with the release bars and then the project's
