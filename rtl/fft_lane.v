@@ -143,6 +143,10 @@ module fft_lane #(
         end
     end
 
+    // Lane state for the delay lines' access checks
+    wire window_held;
+    reg lane_stalled;
+
     // Memory test selects
     wire [4:0] bist_select;
 
@@ -181,7 +185,9 @@ module fft_lane #(
         .bist_write(bist_write),
         .bist_address(bist_address),
         .bist_data(bist_data),
-        .memory_data(memory_data[0])
+        .memory_data(memory_data[0]),
+        .window_held(window_held),
+        .lane_stalled(lane_stalled)
     );
 
     fft_stage_sram #(.STAGE(2), .LEAD(3)) u_stage2 (
@@ -199,7 +205,9 @@ module fft_lane #(
         .bist_write(bist_write),
         .bist_address(bist_address),
         .bist_data(bist_data),
-        .memory_data(memory_data[1])
+        .memory_data(memory_data[1]),
+        .window_held(window_held),
+        .lane_stalled(lane_stalled)
     );
 
     fft_twiddle #(.STAGE(2)) u_twiddle2 (
@@ -227,7 +235,9 @@ module fft_lane #(
         .bist_write(bist_write),
         .bist_address(bist_address[6:0]),
         .bist_data(bist_data),
-        .memory_data(memory_data[2])
+        .memory_data(memory_data[2]),
+        .window_held(window_held),
+        .lane_stalled(lane_stalled)
     );
 
     fft_stage_regfile #(.STAGE(4), .LEAD(3)) u_stage4 (
@@ -245,7 +255,9 @@ module fft_lane #(
         .bist_write(bist_write),
         .bist_address(bist_address[5:0]),
         .bist_data(bist_data),
-        .memory_data(memory_data[3])
+        .memory_data(memory_data[3]),
+        .window_held(window_held),
+        .lane_stalled(lane_stalled)
     );
 
     fft_twiddle #(.STAGE(4)) u_twiddle4 (
@@ -273,7 +285,9 @@ module fft_lane #(
         .bist_write(bist_write),
         .bist_address(bist_address[5:0]),
         .bist_data(bist_data),
-        .memory_data(memory_data[4])
+        .memory_data(memory_data[4]),
+        .window_held(window_held),
+        .lane_stalled(lane_stalled)
     );
 
     fft_stage_flop #(.STAGE(6), .LEAD(3)) u_stage6 (
@@ -440,6 +454,15 @@ module fft_lane #(
         .lane_beat_tag(lane_beat_tag),
         .lane_beat_ready(lane_beat_ready)
     );
+
+    // Follow the lane's use of its delay lines for their access checks.
+    // The stall flag is taken from the look-ahead signals one cycle later. Only the checks read
+    // it, so synthesis drops it.
+    assign window_held = window_count != 2'd0;
+
+    always @(posedge clk) begin
+        lane_stalled <= !room_next || starve_next;
+    end
 
     // Clock gates of the pipeline groups
     genvar gate;

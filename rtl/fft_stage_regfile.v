@@ -17,7 +17,9 @@ module fft_stage_regfile #(
     input bist_write,
     input [5:0] bist_address,
     input bist_data,
-    output [127:0] memory_data
+    output [127:0] memory_data,
+    input window_held,
+    input lane_stalled
 );
 
     localparam DELAY = 1 << (11 - STAGE);
@@ -112,8 +114,9 @@ module fft_stage_regfile #(
     endgenerate
 
     // Select the memory test inputs while it runs
-    wire read_enable = bist_enable ? bist_select && !bist_write : ram_read && run;
-    wire write_enable = bist_enable ? bist_select && bist_write : ram_write && run;
+    // Hold both enables low in reset, since ram_read and ram_write sit on the gated stage clock
+    wire read_enable = rst_n && (bist_enable ? bist_select && !bist_write : ram_read && run);
+    wire write_enable = rst_n && (bist_enable ? bist_select && bist_write : ram_write && run);
     wire [5:0] read_address = bist_enable ? bist_address : read_pointer;
     wire [5:0] write_address = bist_enable ? bist_address : write_pointer;
     wire [63:0] write_data = bist_enable ? {64{bist_data}} : 64'(word);
@@ -129,5 +132,31 @@ module fft_stage_regfile #(
     );
 
     assign memory_data = {64'd0, read_word};
+
+    // Hold the checks until the first reset, so that a random start state passes.
+    // The reset synchronizer can start with its reset low for up to four edges before the pin's
+    // level arrives, so the checks arm only after four consecutive edges in reset.
+    reg [3:0] reset_edges = 4'd0;
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        reset_edges <= rst_n ? 4'd0 : {reset_edges[2:0], 1'b1};
+        if (reset_edges[3]) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    // Check the access rules at the edge at which the register file samples its enables.
+    // The delay line counts as in use while the lane holds a window and is stalled neither by a
+    // full egress queue nor by a starved reader, or while the memory test selects it.
+    wire in_use = (window_held && !lane_stalled) || (bist_enable && bist_select);
+    wire enabled = read_enable || write_enable;
+
+    always @(posedge clk) begin
+        assert (!checks_armed || !enabled || rst_n)
+            else $error("%m: delay line enabled in reset, cycle ending at %.3f ns", $realtime);
+        assert (!checks_armed || !enabled || in_use)
+            else $error("%m: delay line enabled in a cycle that does not use it, cycle ending at %.3f ns", $realtime);
+    end
 
 endmodule

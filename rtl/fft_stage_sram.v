@@ -18,7 +18,9 @@ module fft_stage_sram #(
     input bist_write,
     input [ADDRESS_BITS-1:0] bist_address,
     input bist_data,
-    output [127:0] memory_data
+    output [127:0] memory_data,
+    input window_held,
+    input lane_stalled
 );
 
     localparam DELAY = 1 << (11 - STAGE);
@@ -102,7 +104,9 @@ module fft_stage_sram #(
     end
 
     // Select the memory test inputs while it runs
-    wire sram_enable = bist_enable ? bist_select : ram_enable && run;
+    // The enable is held low in reset, because ram_enable sits on the gated stage clock and keeps
+    // its value into the first reset cycle.
+    wire sram_enable = rst_n && (bist_enable ? bist_select : ram_enable && run);
     wire sram_write = bist_enable ? bist_write : ram_write;
     wire [ADDRESS_BITS-1:0] sram_address = bist_enable ? bist_address : ram_address;
     wire [WORD_BITS-1:0] sram_data = bist_enable ? {WORD_BITS{bist_data}} : word;
@@ -138,6 +142,31 @@ module fft_stage_sram #(
             );
         end
     endgenerate
+
+    // Hold the checks until the first reset, so that a random start state passes.
+    // The reset synchronizer can start with its reset low for up to four edges before the pin's
+    // level arrives, so the checks arm only after four consecutive edges in reset.
+    reg [3:0] reset_edges = 4'd0;
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        reset_edges <= rst_n ? 4'd0 : {reset_edges[2:0], 1'b1};
+        if (reset_edges[3]) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    // Check the access rules at the edge at which the SRAM samples its enable.
+    // The delay line counts as in use while the lane holds a window and is stalled neither by a
+    // full egress queue nor by a starved reader, or while the memory test selects it.
+    wire in_use = (window_held && !lane_stalled) || (bist_enable && bist_select);
+
+    always @(posedge clk) begin
+        assert (!checks_armed || !sram_enable || rst_n)
+            else $error("%m: delay line enabled in reset, cycle ending at %.3f ns", $realtime);
+        assert (!checks_armed || !sram_enable || in_use)
+            else $error("%m: delay line enabled in a cycle that does not use it, cycle ending at %.3f ns", $realtime);
+    end
 
     // Take the delayed samples from the read word in order
     wire [PHASE_BITS-1:0] take = phase + 1'b1;

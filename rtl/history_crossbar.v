@@ -23,7 +23,8 @@ module history_crossbar #(
     input [256*BANKS-1:0] bank_read_data,
     input bist_enable,
     input [3:0] bist_bank,
-    input bist_data
+    input bist_data,
+    output [BANKS-1:0] bank_granted
 );
 
     // Decode each requester's bank
@@ -62,6 +63,15 @@ module history_crossbar #(
     endgenerate
 
     assign bank_write_grant = |write_win;
+
+    // Show each bank's grant to its access check; nothing else reads it
+    generate
+        if (LANES == 2) begin : g_granted_two
+            assign bank_granted = lane_win[0] | lane_win[1] | write_win;
+        end else begin : g_granted_one
+            assign bank_granted = lane_win[0] | write_win;
+        end
+    endgenerate
 
     // Drive the bank pins straight from the arbitration; the bank samples them at the end of the grant cycle
     generate

@@ -385,6 +385,7 @@ module ulrx #(
     wire [8*BANKS-1:0]   bank_row;
     wire [255:0]         bank_data;
     wire [256*BANKS-1:0] bank_read_data;
+    wire [BANKS-1:0]     bank_granted;
 
     history_crossbar #(
         .LANES (LANES),
@@ -410,7 +411,8 @@ module ulrx #(
         .bank_read_data     (bank_read_data),
         .bist_enable        (bist_enable),
         .bist_bank          (bist_memory[3:0]),
-        .bist_data          (bist_data)
+        .bist_data          (bist_data),
+        .bank_granted       (bank_granted)
     );
 
     // History banks, bank 2 x carrier + word parity
@@ -424,7 +426,9 @@ module ulrx #(
         .bist_select  (bist_memory == 5'd0),
         .bist_write   (bist_write),
         .bist_address (bist_address),
-        .read_data    (bank_read_data[255:0])
+        .read_data    (bank_read_data[255:0]),
+        .rst_n        (core_reset_n),
+        .granted      (bank_granted[0])
     );
 
     history_bank u_bank_c0_p1 (
@@ -437,7 +441,9 @@ module ulrx #(
         .bist_select  (bist_memory == 5'd1),
         .bist_write   (bist_write),
         .bist_address (bist_address),
-        .read_data    (bank_read_data[511:256])
+        .read_data    (bank_read_data[511:256]),
+        .rst_n        (core_reset_n),
+        .granted      (bank_granted[1])
     );
 
     history_bank u_bank_c1_p0 (
@@ -450,7 +456,9 @@ module ulrx #(
         .bist_select  (bist_memory == 5'd2),
         .bist_write   (bist_write),
         .bist_address (bist_address),
-        .read_data    (bank_read_data[767:512])
+        .read_data    (bank_read_data[767:512]),
+        .rst_n        (core_reset_n),
+        .granted      (bank_granted[2])
     );
 
     history_bank u_bank_c1_p1 (
@@ -463,7 +471,9 @@ module ulrx #(
         .bist_select  (bist_memory == 5'd3),
         .bist_write   (bist_write),
         .bist_address (bist_address),
-        .read_data    (bank_read_data[1023:768])
+        .read_data    (bank_read_data[1023:768]),
+        .rst_n        (core_reset_n),
+        .granted      (bank_granted[3])
     );
 
     history_bank u_bank_c2_p0 (
@@ -476,7 +486,9 @@ module ulrx #(
         .bist_select  (bist_memory == 5'd4),
         .bist_write   (bist_write),
         .bist_address (bist_address),
-        .read_data    (bank_read_data[1279:1024])
+        .read_data    (bank_read_data[1279:1024]),
+        .rst_n        (core_reset_n),
+        .granted      (bank_granted[4])
     );
 
     history_bank u_bank_c2_p1 (
@@ -489,7 +501,9 @@ module ulrx #(
         .bist_select  (bist_memory == 5'd5),
         .bist_write   (bist_write),
         .bist_address (bist_address),
-        .read_data    (bank_read_data[1535:1280])
+        .read_data    (bank_read_data[1535:1280]),
+        .rst_n        (core_reset_n),
+        .granted      (bank_granted[5])
     );
 
     history_bank u_bank_c3_p0 (
@@ -502,7 +516,9 @@ module ulrx #(
         .bist_select  (bist_memory == 5'd6),
         .bist_write   (bist_write),
         .bist_address (bist_address),
-        .read_data    (bank_read_data[1791:1536])
+        .read_data    (bank_read_data[1791:1536]),
+        .rst_n        (core_reset_n),
+        .granted      (bank_granted[6])
     );
 
     history_bank u_bank_c3_p1 (
@@ -515,7 +531,9 @@ module ulrx #(
         .bist_select  (bist_memory == 5'd7),
         .bist_write   (bist_write),
         .bist_address (bist_address),
-        .read_data    (bank_read_data[2047:1792])
+        .read_data    (bank_read_data[2047:1792]),
+        .rst_n        (core_reset_n),
+        .granted      (bank_granted[7])
     );
 
     // Banks of carriers 4 to 7, only with two lanes
@@ -531,7 +549,9 @@ module ulrx #(
                 .bist_select  (bist_memory == 5'd8),
                 .bist_write   (bist_write),
                 .bist_address (bist_address),
-                .read_data    (bank_read_data[2303:2048])
+                .read_data    (bank_read_data[2303:2048]),
+                .rst_n        (core_reset_n),
+                .granted      (bank_granted[8])
             );
 
             history_bank u_bank_c4_p1 (
@@ -544,7 +564,9 @@ module ulrx #(
                 .bist_select  (bist_memory == 5'd9),
                 .bist_write   (bist_write),
                 .bist_address (bist_address),
-                .read_data    (bank_read_data[2559:2304])
+                .read_data    (bank_read_data[2559:2304]),
+                .rst_n        (core_reset_n),
+                .granted      (bank_granted[9])
             );
 
             history_bank u_bank_c5_p0 (
@@ -557,7 +579,9 @@ module ulrx #(
                 .bist_select  (bist_memory == 5'd10),
                 .bist_write   (bist_write),
                 .bist_address (bist_address),
-                .read_data    (bank_read_data[2815:2560])
+                .read_data    (bank_read_data[2815:2560]),
+                .rst_n        (core_reset_n),
+                .granted      (bank_granted[10])
             );
 
             history_bank u_bank_c5_p1 (
@@ -570,7 +594,9 @@ module ulrx #(
                 .bist_select  (bist_memory == 5'd11),
                 .bist_write   (bist_write),
                 .bist_address (bist_address),
-                .read_data    (bank_read_data[3071:2816])
+                .read_data    (bank_read_data[3071:2816]),
+                .rst_n        (core_reset_n),
+                .granted      (bank_granted[11])
             );
 
             history_bank u_bank_c6_p0 (
@@ -583,7 +609,9 @@ module ulrx #(
                 .bist_select  (bist_memory == 5'd12),
                 .bist_write   (bist_write),
                 .bist_address (bist_address),
-                .read_data    (bank_read_data[3327:3072])
+                .read_data    (bank_read_data[3327:3072]),
+                .rst_n        (core_reset_n),
+                .granted      (bank_granted[12])
             );
 
             history_bank u_bank_c6_p1 (
@@ -596,7 +624,9 @@ module ulrx #(
                 .bist_select  (bist_memory == 5'd13),
                 .bist_write   (bist_write),
                 .bist_address (bist_address),
-                .read_data    (bank_read_data[3583:3328])
+                .read_data    (bank_read_data[3583:3328]),
+                .rst_n        (core_reset_n),
+                .granted      (bank_granted[13])
             );
 
             history_bank u_bank_c7_p0 (
@@ -609,7 +639,9 @@ module ulrx #(
                 .bist_select  (bist_memory == 5'd14),
                 .bist_write   (bist_write),
                 .bist_address (bist_address),
-                .read_data    (bank_read_data[3839:3584])
+                .read_data    (bank_read_data[3839:3584]),
+                .rst_n        (core_reset_n),
+                .granted      (bank_granted[14])
             );
 
             history_bank u_bank_c7_p1 (
@@ -622,7 +654,9 @@ module ulrx #(
                 .bist_select  (bist_memory == 5'd15),
                 .bist_write   (bist_write),
                 .bist_address (bist_address),
-                .read_data    (bank_read_data[4095:3840])
+                .read_data    (bank_read_data[4095:3840]),
+                .rst_n        (core_reset_n),
+                .granted      (bank_granted[15])
             );
         end
     endgenerate

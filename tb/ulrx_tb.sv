@@ -986,6 +986,18 @@ module ulrx_tb;
       progress_wait("packet cut by reset", 5000);
       drain(20000);
     end
+
+    // Cut a memory test by a core reset while it tests history bank 0, which takes its first 2,560 cycles
+    $display("PROGRESS: core reset during the memory test of history bank 0");
+    bin_ready = 1;
+    start_memory_test();
+    wait_core(1200);
+    test_bist_start = 0;
+    bist_running = 0;
+    pulse_reset(1, 0, minimum_reset_ns);
+    check_ready_after_reset("core");
+    wait_core(500);
+
     $display("PROGRESS: %0d beats withdrawn by a closing port, %0d with bin_ready high in the next cycle",
              withdrawn_beats, withdrawn_taken_after);
     if (withdrawn_taken_after == 0)
