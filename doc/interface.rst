@@ -133,8 +133,8 @@ An accepted packet changes the carrier's pending configuration. The pending
 configuration applies from the carrier's next start of symbol, that is from
 the first sample beat with ``first`` set that follows the packet's last beat
 in the stream. Tables that a packet does not carry keep their pending values.
-After a reset every carrier has all offsets 0, all RBs in group 0 and all
-steps 0.
+After a core reset every carrier has all offsets 0, all RBs in group 0 and
+all steps 0.
 
 Every packet that reaches its last beat, or is cut by a new first beat, is
 answered by one acknowledge beat on egress.
@@ -178,7 +178,8 @@ two starts of symbol are not 2,192 or 2,224 samples apart (the later start
 then begins the new stream and arms its own windows), and when no
 sample beat of the carrier has arrived for more than 65,536 ``core_clk``
 cycles. None of a dropped window's bins has left when it is dropped, and it
-sends no final beat.
+sends no final beat. A window is dropped and counted once. When it has
+several causes, its report may give the kind of any of them.
 
 Egress beats
 ------------
@@ -223,7 +224,8 @@ Bits       Field          Meaning
                           3 reserved bit set or carrier not served, 8 to 12
                           window dropped (table above)
 [15:12]    reserved       0
-[31:16]    ``drops``      dropped windows since reset, wrapping at 65,536
+[31:16]    ``drops``      dropped windows since the last core reset,
+                          wrapping at 65,536
 [127:32]   reserved       0
 =========  =============  ===================================================
 
@@ -231,13 +233,15 @@ A drop report also sets ``symbol`` and ``group`` of the dropped window, and
 an acknowledge of a packet has both 0. The
 ``drops`` count includes the report's own drop. A packet cut by a new first
 beat is refused with kind 2, and a packet with several faults gets the kind
-of the first one in beat order.
+of the first one in beat order. When a content fault (kind 1 or 3) and a
+length fault are found at the same beat, the content fault's kind is given.
 
 Acknowledges and drop reports wait for egress in one report queue of 16
 entries for each served carrier (64 in ``ulrx``, 128 in ``ulrx_dual``). A
 drop report is queued only while fewer than 3 entries for each served carrier
 wait (12 or 24). Otherwise the drop is still counted in ``drops`` and its
-report is lost.
+report is lost. With C served carriers, up to 3C + 3 drop reports (15 or 27)
+can wait at the port while ``bin_ready`` stays low.
 
 You may have up to 12 configuration packets for each served carrier (48 in
 ``ulrx``, 96 in ``ulrx_dual``) whose acknowledge beat has not yet been
@@ -306,7 +310,8 @@ Reset                  Effect
                        and beats in the FIFO are lost. The core keeps running
                        and keeps every window already issued to a lane. Every
                        carrier's stream restarts and an open configuration
-                       packet is abandoned without an acknowledge.
+                       packet is abandoned without an acknowledge. Pending
+                       and applied configurations are kept.
 both                   everything is reset
 =====================  ===================================================
 
@@ -326,17 +331,20 @@ Memory test
 A rising edge on ``test_bist_start`` (synchronized inside) starts a March
 C- test of every SRAM at the functional clock: the history banks and the
 five delay-line memories of each lane, 13 SRAMs in ``ulrx`` and 26 in
-``ulrx_dual``. The block first stops issuing windows and lets the lanes and
-egress finish every window already issued, then tests the memories one at a
-time, and then restarts every carrier's stream. The test begins only once
-every issued window has left on egress, so it waits while ``bin_ready`` is
-held low. During the test ``s_axis_tready`` behaves as in normal operation
-and sample beats are taken, but their samples are lost, because every stream
-restarts when the test ends. ``test_bist_done`` and
-``test_bist_fail`` fall at the start, and ``test_bist_done`` rises at the
+``ulrx_dual``. ``test_bist_start`` must stay high, and low before it rises,
+for at least two ``core_clk`` cycles. The block first stops issuing windows
+and lets the lanes and egress finish every window already issued, then tests
+the memories one at a time, and then restarts every carrier's stream. The
+test begins only once every issued window has left on egress, so it waits
+while ``bin_ready`` is held low. A rising edge while a test waits for the
+lanes or runs is ignored. During the test ``s_axis_tready`` behaves as in
+normal operation and sample beats are taken, but their samples are lost,
+because every stream restarts when the test ends. ``test_bist_done`` and ``test_bist_fail`` fall at the
+third or fourth ``core_clk`` edge after the rise of ``test_bist_start``,
+before the test waits for the lanes, and ``test_bist_done`` rises at the
 end. ``test_bist_fail`` and ``test_bist_fail_id`` then hold the result until
-the next start. A core reset clears all three, and they stay 0 until the
-next start.
+the next start. ``test_bist_fail_id`` is 0 while ``test_bist_fail`` is 0.
+A core reset clears all three, and they stay 0 until the next start.
 
 The history banks take the first 8 x ``LANES`` ids, each bank its own
 number (2 x carrier + word parity). The five memories of lane l follow at
