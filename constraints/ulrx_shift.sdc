@@ -68,9 +68,9 @@ set_output_delay {*}$core_outside -max 2000 $egress_outputs
 set_output_delay {*}$core_outside -min 0 $egress_outputs
 
 # Resets
-# The reset pins are asynchronous and enter reset synchronizers in both
-# domains, which stay out of the chains. Keep the functional bound of one
-# core_clk period.
+# The reset pins are asynchronous and reach only the first stage of a reset
+# synchronizer in each domain, a plain flop outside the chains. Keep the
+# functional bound of one core_clk period.
 set reset_pins [get_ports {core_rst_n rx_rst_n}]
 set_max_delay 709 -ignore_clock_latency -from $reset_pins
 # Reset pins are asynchronous, so they have no hold relation to either clock.

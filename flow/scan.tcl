@@ -3,7 +3,8 @@
 # Swap flops for scan flops
 # Each DFFHQNx1 to x3 becomes the SDFH of the same drive and name, with SE on
 # test_scan_en. Synchronizer first stages (named *meta*) stay plain, and so do
-# cells without a scan twin, such as the reset synchronizers' DFFASRHQNx1.
+# cells without a scan twin. The later stages of every synchronizer, the reset
+# synchronizers' included, are swapped like any other flop.
 proc scan_swap {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
