@@ -181,6 +181,13 @@ cycles. None of a dropped window's bins has left when it is dropped, and it
 sends no final beat. A window is dropped and counted once. When it has
 several causes, its report may give the kind of any of them.
 
+A start-of-symbol beat waits at the head of the ingress FIFO while the
+previous start of its carrier is still being armed (three ``core_clk``
+cycles) and while drop reports of that carrier from an arming or a restart
+wait to leave the scheduler, one report a cycle. Only starts of one carrier
+closer than a few beats meet this wait, and ``s_axis_tready`` can then fall
+until the FIFO drains.
+
 Egress beats
 ------------
 
@@ -315,8 +322,12 @@ Reset                  Effect
 both                   everything is reset
 =====================  ===================================================
 
-A port closes within four edges of its own clock after either pin that
-resets the logic behind it falls. A stream restart that an ingress reset
+``s_axis_tready`` is low from the fifth ``rx_clk`` edge after either pin
+falls. The core domain and the FIFO's read side enter reset only after the
+ingress port has closed, because the FIFO's write side signals its closing
+across to ``core_clk``. ``bin_valid`` falls, and the core enters reset,
+within five ``core_clk`` edges after the fifth ``rx_clk`` edge that follows
+the fall of ``core_rst_n`` (13.7 ns at most). A stream restart that an ingress reset
 causes takes effect when the reset ends, and only once ``s_axis_tready`` has
 risen again. The drop reports (kind 12) that it causes therefore leave after
 that rise.
@@ -344,7 +355,10 @@ third or fourth ``core_clk`` edge after the rise of ``test_bist_start``,
 before the test waits for the lanes, and ``test_bist_done`` rises at the
 end. ``test_bist_fail`` and ``test_bist_fail_id`` then hold the result until
 the next start. ``test_bist_fail_id`` is 0 while ``test_bist_fail`` is 0.
-A core reset clears all three, and they stay 0 until the next start.
+A core reset clears all three one ``core_clk`` edge after the core enters
+reset (section "Resets"), within six ``core_clk`` edges after the fifth
+``rx_clk`` edge that follows the fall of ``core_rst_n``, and they stay 0
+until the next start.
 
 The history banks take the first 8 x ``LANES`` ids, each bank its own
 number (2 x carrier + word parity). The five memories of lane l follow at

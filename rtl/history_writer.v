@@ -7,12 +7,13 @@ module history_writer #(
     input test_en,
     input beat_valid,
     input [73:0] beat_data,
-    output reg sample_ready,
+    output sample_ready,
     output reg symbol_valid,
     output [2:0] symbol_carrier,
     output [3:0] symbol_number,
     output [19:0] symbol_sample,
     output write_valid,
+    output write_pending,
     output [2:0] write_carrier,
     output [16:0] write_word,
     output reg segment_valid,
@@ -29,7 +30,8 @@ module history_writer #(
     output [255:0] bank_write_data,
     input bank_write_grant,
     input rx_reset,
-    input bist_end
+    input bist_end,
+    input [4*LANES-1:0] symbol_hold
 );
 
     localparam CARRIERS = 4 * LANES;
@@ -42,6 +44,11 @@ module history_writer #(
     wire beat_first = beat_data[67];
     wire beat_sample = beat_valid && !beat_data[72];
     wire beat_served = (LANES == 2) || !beat_carrier[2];
+
+    // Hold a start of symbol at the FIFO head while the scheduler still arms or reports its carrier
+    reg ready;
+    wire start_held = beat_first && beat_served && symbol_hold[beat_carrier[CW-1:0]];
+    assign sample_ready = ready && !start_held;
     wire take = beat_sample && sample_ready && beat_served;
     wire [CW-1:0] take_carrier = beat_carrier[CW-1:0];
 
@@ -122,9 +129,9 @@ module history_writer #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            sample_ready <= 1'b0;
+            ready <= 1'b0;
         end else begin
-            sample_ready <= !(s1_valid_next && s1_slot_next == 2'd3 && w_pending_next) && !aligned_waiting;
+            ready <= !(s1_valid_next && s1_slot_next == 2'd3 && w_pending_next) && !aligned_waiting;
         end
     end
 
@@ -195,6 +202,7 @@ module history_writer #(
     assign bank_write_row = w_word[8:1];
     assign bank_write_data = w_data;
     assign write_valid = w_pending && bank_write_grant;
+    assign write_pending = w_pending;
     assign write_carrier = 3'(w_carrier);
     assign write_word = w_word;
 

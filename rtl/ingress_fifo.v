@@ -15,7 +15,8 @@ module ingress_fifo (
     output        beat_valid,
     output [73:0] beat_data,
     input         beat_ready,
-    output        read_reset
+    output        read_reset,
+    output        write_shut
 );
 
     localparam DEPTH = 16;
@@ -150,5 +151,6 @@ module ingress_fifo (
     assign beat_valid = head_valid;
     assign beat_data  = head_data;
     assign read_reset = ~read_run;
+    assign write_shut = ~live_seen;
 
 endmodule

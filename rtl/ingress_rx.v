@@ -43,7 +43,8 @@ module ingress_rx (
             ready <= port_open & (committed <= 6'd15);
     end
 
-    assign s_axis_tready = ready;
+    // Close the port with port_open, one cycle before this side enters reset
+    assign s_axis_tready = ready & port_open;
     assign write_valid   = hold_valid;
     assign write_data    = hold_data;
 

@@ -52,37 +52,46 @@ module ulrx #(
     wire core_pin_rx_open;
 
     reset_sync u_rx_reset_rx (
-        .clk        (rx_clk),
-        .reset_n_in (rx_rst_n),
-        .reset_n    (rx_pin_rx_reset_n),
-        .port_open  (rx_pin_rx_open)
+        .clk         (rx_clk),
+        .reset_n_in  (rx_rst_n),
+        .entry_ready (1'b1),
+        .reset_n     (rx_pin_rx_reset_n),
+        .port_open   (rx_pin_rx_open)
     );
 
     reset_sync u_core_reset_rx (
-        .clk        (rx_clk),
-        .reset_n_in (core_rst_n),
-        .reset_n    (core_pin_rx_reset_n),
-        .port_open  (core_pin_rx_open)
+        .clk         (rx_clk),
+        .reset_n_in  (core_rst_n),
+        .entry_ready (1'b1),
+        .reset_n     (core_pin_rx_reset_n),
+        .port_open   (core_pin_rx_open)
     );
 
     // Both reset pins into the core domain
+    // The core domain enters reset only once the ingress write side has shut,
+    // so that s_axis_tready is low before the FIFO's read side or the core is
+    // in reset. The ingress port closes at rx_clk speed, far later than the
+    // core's own synchronizer would.
+    wire ingress_shut;
     wire core_reset_n;
     wire core_open;
     wire rx_pin_core_reset_n;
     wire rx_pin_core_open;
 
     reset_sync u_core_reset_core (
-        .clk        (core_clk),
-        .reset_n_in (core_rst_n),
-        .reset_n    (core_reset_n),
-        .port_open  (core_open)
+        .clk         (core_clk),
+        .reset_n_in  (core_rst_n),
+        .entry_ready (ingress_shut),
+        .reset_n     (core_reset_n),
+        .port_open   (core_open)
     );
 
     reset_sync u_rx_reset_core (
-        .clk        (core_clk),
-        .reset_n_in (rx_rst_n),
-        .reset_n    (rx_pin_core_reset_n),
-        .port_open  (rx_pin_core_open)
+        .clk         (core_clk),
+        .reset_n_in  (rx_rst_n),
+        .entry_ready (ingress_shut),
+        .reset_n     (rx_pin_core_reset_n),
+        .port_open   (rx_pin_core_open)
     );
 
     // Either reset clears the ingress path in its own domain
@@ -129,7 +138,8 @@ module ulrx #(
         .beat_valid  (beat_valid),
         .beat_data   (beat_data),
         .beat_ready  (beat_ready),
-        .read_reset  (rx_reset)
+        .read_reset  (rx_reset),
+        .write_shut  (ingress_shut)
     );
 
     // Configuration beats go to the store, sample beats to the writer
@@ -161,6 +171,8 @@ module ulrx #(
     wire [255:0] bank_write_data;
     wire         bank_write_grant;
     wire         bist_end;
+    wire         write_pending;
+    wire [4*LANES-1:0] symbol_hold;
 
     history_writer #(
         .LANES (LANES)
@@ -176,6 +188,7 @@ module ulrx #(
         .symbol_number      (symbol_number),
         .symbol_sample      (symbol_sample),
         .write_valid        (write_valid),
+        .write_pending      (write_pending),
         .write_carrier      (write_carrier),
         .write_word         (write_word),
         .segment_valid      (segment_valid),
@@ -192,7 +205,8 @@ module ulrx #(
         .bank_write_data    (bank_write_data),
         .bank_write_grant   (bank_write_grant),
         .rx_reset           (rx_reset),
-        .bist_end           (bist_end)
+        .bist_end           (bist_end),
+        .symbol_hold        (symbol_hold)
     );
 
     // Configuration store
@@ -277,6 +291,7 @@ module ulrx #(
         .symbol_number    (symbol_number),
         .symbol_sample    (symbol_sample),
         .write_valid      (write_valid),
+        .write_pending    (write_pending),
         .write_carrier    (write_carrier),
         .write_word       (write_word),
         .segment_valid    (segment_valid),
@@ -317,7 +332,8 @@ module ulrx #(
         .drop_ready       (drop_ready),
         .bist_request     (bist_request),
         .egress_empty     (egress_empty),
-        .bist_grant       (bist_grant)
+        .bist_grant       (bist_grant),
+        .symbol_hold      (symbol_hold)
     );
 
     // Memory test

@@ -10,6 +10,7 @@ module window_scheduler #(
     input [3:0] symbol_number,
     input [19:0] symbol_sample,
     input write_valid,
+    input write_pending,
     input [2:0] write_carrier,
     input [16:0] write_word,
     input segment_valid,
@@ -50,13 +51,14 @@ module window_scheduler #(
     input drop_ready,
     input bist_request,
     input egress_empty,
-    output reg bist_grant
+    output reg bist_grant,
+    output [4*LANES-1:0] symbol_hold
 );
 
     localparam CARRIERS = 4 * LANES;
     localparam CW = LANES + 1;
     localparam SLOTS = 8 * CARRIERS;
-    localparam QW = CW + 6;
+    localparam QW = CW + 5;
     localparam QD = 8 * CARRIERS;
     localparam PW = $clog2(QD);
 
@@ -124,7 +126,6 @@ module window_scheduler #(
     reg [19:0] stream_start [0:CARRIERS-1];
     reg [CARRIERS-1:0] fresh;
     reg [2:0] symbol_count [0:CARRIERS-1];
-    reg [1:0] restart_age [0:CARRIERS-1];
     reg [16:0] last_word [0:CARRIERS-1];
     reg [3:0] suffix [0:CARRIERS-1][0:5];
     reg [5:0] last_segment [0:CARRIERS-1];
@@ -149,7 +150,6 @@ module window_scheduler #(
                 stream_start[carrier] <= 20'd0;
                 fresh[carrier] <= 1'b1;
                 symbol_count[carrier] <= 3'd0;
-                restart_age[carrier] <= 2'd3;
                 last_word[carrier] <= 17'd0;
             end else begin
                 if (restart_hit[carrier]) begin
@@ -162,12 +162,6 @@ module window_scheduler #(
                     symbol_count[carrier] <= symbol_count[carrier] + 3'd1;
                 end
 
-                // Count symbols since the restart, up to three
-                if (restart_hit[carrier]) begin
-                    restart_age[carrier] <= 2'(arm_hit[carrier]);
-                end else if (arm_hit[carrier] && restart_age[carrier] != 2'd3) begin
-                    restart_age[carrier] <= restart_age[carrier] + 2'd1;
-                end
                 if (write_seen && write_seen_carrier == CW'(carrier)) begin
                     last_word[carrier] <= write_seen_word;
                 end else if (restart_hit[carrier]) begin
@@ -242,7 +236,6 @@ module window_scheduler #(
     wire [1:0] start_carry [0:SLOTS-1];
     wire [7:0] symbol_high [0:2*CARRIERS-1];
     wire [3:0] symbol_number_table [0:2*CARRIERS-1];
-    wire [3:0] symbol_previous [0:2*CARRIERS-1];
     wire [2*CARRIERS-1:0] symbol_set;
     wire [1:0] symbol_epoch [0:2*CARRIERS-1];
 
@@ -253,7 +246,6 @@ module window_scheduler #(
             wire table_clk;
             reg [7:0] high_table;
             reg [3:0] number_table;
-            reg [3:0] previous_table;
             reg set_table;
             reg [1:0] epoch_table;
             reg [11:0] low_table [0:3];
@@ -267,7 +259,6 @@ module window_scheduler #(
             always @(posedge table_clk) begin
                 high_table <= arm2_high;
                 number_table <= arm2_number;
-                previous_table <= number_table;
                 set_table <= arm2_set;
                 epoch_table <= arm_count[2:1];
                 for (int group = 0; group < 4; group = group + 1) begin
@@ -277,7 +268,6 @@ module window_scheduler #(
             end
             assign symbol_high[symbol_slot] = high_table;
             assign symbol_number_table[symbol_slot] = number_table;
-            assign symbol_previous[symbol_slot] = previous_table;
             assign symbol_set[symbol_slot] = set_table;
             assign symbol_epoch[symbol_slot] = epoch_table;
             genvar window_group;
@@ -309,17 +299,28 @@ module window_scheduler #(
         end
     endgenerate
 
-    // Queue the released windows of one write as one entry {carrier, generation, parity, groups}.
-    // The generation is the low epoch bit; a head whose slot has been armed again since takes the symbol's previous number.
-    wire push = |release_hit;
-    wire push_parity = |release_hit[7:4];
-    wire [3:0] push_groups = push_parity ? release_hit[7:4] : release_hit[3:0];
-    wire [CW:0] push_symbol_slot = {write_seen_carrier, push_parity};
-    wire [QW-1:0] push_entry = {write_seen_carrier, symbol_epoch[push_symbol_slot][0], push_parity, push_groups};
+    // Purge queued windows that leave their slots in this cycle: every window of a restarted carrier,
+    // and the old windows of a slot that its next symbol arms. Their records report them instead.
+    function automatic purged(input [CW-1:0] carrier, input parity);
+        purged = restart_hit[carrier] || (arm2_valid && arm2_carrier == carrier && arm_count[0] == parity);
+    endfunction
 
-    // Restart records: occupied windows of each carrier and their symbols, until reported
-    reg [7:0] restart_windows [0:CARRIERS-1];
-    reg [3:0] restart_symbol [0:CARRIERS-1][0:1];
+    // Queue the released windows of one write as one entry {carrier, parity, groups}
+    wire push_parity = |release_hit[7:4];
+    wire [3:0] push_groups = (push_parity ? release_hit[7:4] : release_hit[3:0])
+                           & {4{!purged(write_seen_carrier, push_parity)}};
+    wire push = |push_groups;
+    wire [QW-1:0] push_entry = {write_seen_carrier, push_parity, push_groups};
+
+    // Restart records: occupied windows of each carrier and their symbols, until reported.
+    // Each carrier has two, so that a restart while the other is still reported keeps its own windows.
+    reg [7:0] restart_windows [0:CARRIERS-1][0:1];
+    reg [3:0] restart_symbol [0:CARRIERS-1][0:1][0:1];
+    reg [CARRIERS-1:0] restart_oldest;
+
+    // Expired records: windows still waiting when their slot's next symbol arms
+    reg [3:0] expired_groups [0:CARRIERS-1];
+    reg [3:0] expired_symbol [0:CARRIERS-1];
 
     // Candidate stage, filled from the queue head
     reg candidate_valid;
@@ -379,14 +380,15 @@ module window_scheduler #(
 
     reg head_valid;
     reg [CW-1:0] head_carrier;
-    reg head_generation;
     reg head_parity;
     reg [3:0] head_groups;
 
     wire flush = restart_valid && restart_all;
-    wire candidate_room = !candidate_valid || candidate_leave;
+    wire candidate_restarting = restart_hit[candidate_carrier];
+    wire candidate_room = !candidate_valid || candidate_leave || candidate_restarting;
     wire head_empty = !head_valid || head_groups == 4'd0;
     wire head_load = head_empty && queue_count != 0;
+    wire head_purged = purged(head_carrier, head_parity);
 
     // Pick the head's lowest remaining group
     reg [1:0] head_pick;
@@ -399,31 +401,39 @@ module window_scheduler #(
         end
     end
 
-    wire head_move = !head_empty && candidate_room;
+    wire head_move = !head_empty && !head_purged && candidate_room;
     wire [CW+2:0] head_window = {head_carrier, head_parity, head_pick};
     wire [CW:0] head_symbol_slot = {head_carrier, head_parity};
     wire [1:0] head_epoch = symbol_epoch[head_symbol_slot];
-    wire head_rearmed = head_epoch[0] != head_generation;
     wire [7:0] head_high = symbol_high[head_symbol_slot] + {{6{start_carry[head_window][1]}}, start_carry[head_window]};
 
-    // Gate each queue row's clock with its write
+    // Gate each queue row's clock with its write or purge
     genvar row;
     generate
         for (row = 0; row < QD; row = row + 1) begin : g_queue
             wire row_clk;
             reg [QW-1:0] entry;
+            wire row_push = push && queue_write == PW'(row);
+            wire row_purge = purged(entry[QW-1 -: CW], entry[4]);
             clock_gate u_gate (
                 .clk(clk),
-                .enable(push && queue_write == PW'(row)),
+                .enable(row_push || row_purge),
                 .test_enable(test_en),
                 .gated_clk(row_clk)
             );
             always @(posedge row_clk) begin
-                entry <= push_entry;
+                if (row_push) begin
+                    entry <= push_entry;
+                end else begin
+                    entry[3:0] <= 4'd0;
+                end
             end
             assign queue[row] = entry;
         end
     endgenerate
+
+    wire [QW-1:0] queue_head = queue[queue_read];
+    wire [3:0] queue_head_groups = queue_head[3:0] & {4{!purged(queue_head[QW-1 -: CW], queue_head[4])}};
 
     always @(posedge clk) begin
         if (!rst_n || flush) begin
@@ -441,9 +451,12 @@ module window_scheduler #(
             queue_count <= queue_count + (PW+1)'(push) - (PW+1)'(head_load);
             if (head_load) begin
                 head_valid <= 1'b1;
-                {head_carrier, head_generation, head_parity, head_groups} <= queue[queue_read];
+                {head_carrier, head_parity} <= queue_head[QW-1:4];
+                head_groups <= queue_head_groups;
             end else if (head_empty) begin
                 head_valid <= 1'b0;
+            end else if (head_purged) begin
+                head_groups <= 4'd0;
             end else if (head_move) begin
                 head_groups[head_pick] <= 1'b0;
             end
@@ -458,35 +471,37 @@ module window_scheduler #(
         end
         if (head_move) begin
             candidate_carrier <= head_carrier;
-            candidate_count <= {head_epoch - 2'(head_rearmed), head_parity};
+            candidate_count <= {head_epoch, head_parity};
             candidate_group <= head_pick;
-            candidate_symbol <= head_rearmed ? symbol_previous[head_symbol_slot] : symbol_number_table[head_symbol_slot];
+            candidate_symbol <= symbol_number_table[head_symbol_slot];
             candidate_start <= {head_high, start_low[head_window]};
             candidate_exponent <= exponent[head_window];
             candidate_set <= symbol_set[head_symbol_slot];
         end
     end
 
-    // Judge the candidate against its carrier's last written word and symbol count.
-    // A window armed one or two symbols before a restart was still in its slot then, so the restart record
-    // reported it and it is passed over here. An older one had already expired. No window waits in the queue
-    // for three symbols, so a saturated restart age means that no stale window is left.
+    // Judge the candidate against its carrier's symbol count and last written word.
+    // The configuration store writes symbol n + 2's set in the cycle before its first arming stage,
+    // so a symbol in either arming stage counts as started.
     wire [2:0] carrier_count = symbol_count[candidate_carrier];
     wire [2:0] age = carrier_count - candidate_count;
-    wire [1:0] since_restart = restart_age[candidate_carrier];
-    wire [2:0] before_restart = age - 3'(since_restart);
-    wire candidate_stale = since_restart != 2'd3 && age > 3'(since_restart) && before_restart <= 3'd2;
+    wire candidate_first_stage = arm1_valid && arm1_carrier == candidate_carrier;
     wire candidate_arming = arm_hit[candidate_carrier];
-    wire candidate_expired = age >= 3'd3 || (age == 3'd2 && candidate_arming);
+    wire [3:0] candidate_reach = 4'(age) + 4'(candidate_first_stage) + 4'(candidate_arming);
+    wire candidate_expired = candidate_reach >= 4'd3;
+
+    // Take the writer's waiting word too, because a lane shows a new window only two cycles after its issue
+    // and the word may be written in the issue cycle
     wire writing_here = write_seen && write_seen_carrier == candidate_carrier;
     wire [16:0] carrier_word = writing_here ? write_seen_word : last_word[candidate_carrier];
     wire [16:0] overwritten = carrier_word - candidate_start[19:3];
-    wire candidate_deadline = overwritten >= 17'd512 && !overwritten[16];
-    wire candidate_restarting = restart_hit[candidate_carrier];
+    wire pending_here = write_pending && write_carrier == 3'(candidate_carrier);
+    wire [16:0] overwritten_pending = write_word - candidate_start[19:3];
+    wire candidate_deadline = (overwritten >= 17'd512 && !overwritten[16])
+                            || (pending_here && overwritten_pending >= 17'd512 && !overwritten_pending[16]);
 
     wire candidate_judged = candidate_valid && !candidate_restarting;
-    wire candidate_discard = candidate_judged && candidate_stale;
-    wire candidate_drop = candidate_judged && !candidate_stale && (candidate_expired || candidate_deadline);
+    wire candidate_drop = candidate_judged && (candidate_expired || candidate_deadline);
 
     // Issue the candidate to a ready lane, lane 0 first.
     // A lane keeps lane_ready high until it sees an issue, so the registered decision is safe.
@@ -503,10 +518,10 @@ module window_scheduler #(
     end
 
     wire [LANES-1:0] lane_free = lane_ready & ~issue_valid;
-    assign issue_go = candidate_judged && !candidate_stale && !candidate_expired && !candidate_deadline
+    assign issue_go = candidate_judged && !candidate_expired && !candidate_deadline
                     && !bist_request && !bist_hold && |lane_free;
-    assign candidate_leave = issue_go || candidate_drop || candidate_discard;
-    assign candidate_consume = issue_go || (candidate_drop && !candidate_expired);
+    assign candidate_leave = issue_go || candidate_drop;
+    assign candidate_consume = candidate_leave;
     wire issue_lane = !lane_free[0];
     wire [16:0] candidate_last = 17'((candidate_start + 20'd2047) >> 3);
 
@@ -660,7 +675,7 @@ module window_scheduler #(
     reg [1:0] overtaken_valid [0:LANES-1];
     reg [8:0] overtaken_entry [0:LANES-1][0:1];
 
-    // Choose the next report: head drops, restarts, cut symbols, stream starts, then overtaken windows
+    // Choose the next report: head drops, restarts, cut symbols, stream starts, expired windows, then overtaken windows
     reg report_found;
     reg [3:0] report_kind;
     reg [2:0] report_carrier;
@@ -669,6 +684,7 @@ module window_scheduler #(
     reg report_queue;
     reg report_restart;
     reg [CW-1:0] report_restart_carrier;
+    reg report_restart_record;
     reg [2:0] report_restart_window;
     reg report_cut;
     reg [CW-1:0] report_cut_carrier;
@@ -676,6 +692,9 @@ module window_scheduler #(
     reg report_before;
     reg [CW-1:0] report_before_carrier;
     reg [1:0] report_before_group;
+    reg report_expired;
+    reg [CW-1:0] report_expired_carrier;
+    reg [1:0] report_expired_group;
     reg report_overtaken;
     reg [LANES-1:0] report_lane;
 
@@ -690,6 +709,7 @@ module window_scheduler #(
         report_queue = 1'b0;
         report_restart = 1'b0;
         report_restart_carrier = '0;
+        report_restart_record = 1'b0;
         report_restart_window = 3'd0;
         report_cut = 1'b0;
         report_cut_carrier = '0;
@@ -697,16 +717,23 @@ module window_scheduler #(
         report_before = 1'b0;
         report_before_carrier = '0;
         report_before_group = 2'd0;
+        report_expired = 1'b0;
+        report_expired_carrier = '0;
+        report_expired_group = 2'd0;
         report_overtaken = 1'b0;
         report_lane = '0;
         for (int carrier = CARRIERS - 1; carrier >= 0; carrier = carrier - 1) begin
-            if (|restart_windows[carrier]) begin
+            if (|restart_windows[carrier][0] || |restart_windows[carrier][1]) begin
                 report_restart = 1'b1;
                 report_restart_carrier = CW'(carrier);
             end
         end
+        report_restart_record = restart_oldest[report_restart_carrier];
+        if (restart_windows[report_restart_carrier][report_restart_record] == 8'd0) begin
+            report_restart_record = !report_restart_record;
+        end
         for (int index = 7; index >= 0; index = index - 1) begin
-            if (restart_windows[report_restart_carrier][index]) begin
+            if (restart_windows[report_restart_carrier][report_restart_record][index]) begin
                 report_restart_window = 3'(index);
             end
         end
@@ -724,6 +751,13 @@ module window_scheduler #(
                 report_before_group = 2'(index % 4);
             end
         end
+        for (int index = 4 * CARRIERS - 1; index >= 0; index = index - 1) begin
+            if (expired_groups[index / 4][index % 4]) begin
+                report_expired = 1'b1;
+                report_expired_carrier = CW'(index / 4);
+                report_expired_group = 2'(index % 4);
+            end
+        end
         for (int index = LANES - 1; index >= 0; index = index - 1) begin
             if (overtaken_valid[index][0]) begin
                 report_overtaken = 1'b1;
@@ -736,6 +770,7 @@ module window_scheduler #(
             report_restart = 1'b0;
             report_cut = 1'b0;
             report_before = 1'b0;
+            report_expired = 1'b0;
             report_overtaken = 1'b0;
             report_kind = drop_head[9] ? 4'd11 : 4'd8;
             report_carrier = drop_head[8:6];
@@ -745,14 +780,16 @@ module window_scheduler #(
             report_found = 1'b1;
             report_cut = 1'b0;
             report_before = 1'b0;
+            report_expired = 1'b0;
             report_overtaken = 1'b0;
             report_kind = 4'd12;
             report_carrier = 3'(report_restart_carrier);
             report_group = report_restart_window[1:0];
-            report_symbol = restart_symbol[report_restart_carrier][report_restart_window[2]];
+            report_symbol = restart_symbol[report_restart_carrier][report_restart_record][report_restart_window[2]];
         end else if (report_cut) begin
             report_found = 1'b1;
             report_before = 1'b0;
+            report_expired = 1'b0;
             report_overtaken = 1'b0;
             report_kind = 4'd12;
             report_carrier = 3'(report_cut_carrier);
@@ -760,11 +797,19 @@ module window_scheduler #(
             report_symbol = before_symbol[report_cut_carrier];
         end else if (report_before) begin
             report_found = 1'b1;
+            report_expired = 1'b0;
             report_overtaken = 1'b0;
             report_kind = 4'd10;
             report_carrier = 3'(report_before_carrier);
             report_group = report_before_group;
             report_symbol = before_symbol[report_before_carrier];
+        end else if (report_expired) begin
+            report_found = 1'b1;
+            report_overtaken = 1'b0;
+            report_kind = 4'd11;
+            report_carrier = 3'(report_expired_carrier);
+            report_group = report_expired_group;
+            report_symbol = expired_symbol[report_expired_carrier];
         end else if (report_overtaken) begin
             report_found = 1'b1;
             for (int index = LANES - 1; index >= 0; index = index - 1) begin
@@ -797,54 +842,99 @@ module window_scheduler #(
         end
     end
 
-    // Record the occupied windows of a restarted carrier
-    always @(posedge clk) begin
-        for (int carrier = 0; carrier < CARRIERS; carrier = carrier + 1) begin
-            if (!rst_n) begin
-                restart_windows[carrier] <= 8'd0;
-            end else begin
-                for (int window = 0; window < 8; window = window + 1) begin
-                    if (restart_hit[carrier] && state[8*carrier+window] != FREE) begin
-                        restart_windows[carrier][window] <= 1'b1;
-                    end else if (report_take && report_restart && report_restart_carrier == CW'(carrier)
-                                 && report_restart_window == 3'(window)) begin
-                        restart_windows[carrier][window] <= 1'b0;
-                    end
-                end
-            end
-            for (int parity = 0; parity < 2; parity = parity + 1) begin
-                if (restart_hit[carrier] && |restart_occupied(carrier, parity)) begin
-                    restart_symbol[carrier][parity] <= symbol_number_table[2*carrier+parity];
-                end
-            end
-        end
-    end
-
-    function automatic [3:0] restart_occupied(input integer carrier, input integer parity);
+    // Record the occupied windows of a restarted carrier, in the other record while the oldest one is
+    // still reported. An arming waits for both, so the second one is empty when it is needed.
+    function automatic [3:0] occupied(input integer carrier, input integer parity);
         for (int group = 0; group < 4; group = group + 1) begin
-            restart_occupied[group] = state[8*carrier+4*parity+group] != FREE;
+            occupied[group] = state[8*carrier+4*parity+group] != FREE;
         end
     endfunction
 
-    // Update the records of windows dropped at arming
-    always @(posedge clk) begin
-        for (int carrier = 0; carrier < CARRIERS; carrier = carrier + 1) begin
-            if (!rst_n) begin
-                before_groups[carrier] <= 4'd0;
-                cut_groups[carrier] <= 4'd0;
-            end else begin
-                before_groups[carrier] <= (before_groups[carrier]
-                                           & ~({3'd0, report_take && report_before && report_before_carrier == CW'(carrier)} << report_before_group))
-                                        | (arm_hit[carrier] ? arm2_groups & arm_before : 4'd0);
-                cut_groups[carrier] <= (cut_groups[carrier]
-                                        & ~({3'd0, report_take && report_cut && report_cut_carrier == CW'(carrier)} << report_cut_group))
-                                     | (arm_cut[carrier] ? arm2_groups & ~arm_before : 4'd0);
-            end
-            if (arm_hit[carrier] && |(arm2_groups & (arm_before | {4{arm_cut[carrier]}}))) begin
-                before_symbol[carrier] <= arm2_number;
+    genvar record_carrier;
+    generate
+        for (record_carrier = 0; record_carrier < CARRIERS; record_carrier = record_carrier + 1) begin : g_restart
+            wire oldest = restart_oldest[record_carrier];
+            wire oldest_busy = |restart_windows[record_carrier][oldest];
+            wire target = oldest_busy ? !oldest : oldest;
+            wire here = restart_hit[record_carrier];
+            wire [7:0] taken = (report_take && report_restart && report_restart_carrier == CW'(record_carrier))
+                             ? 8'd1 << report_restart_window : 8'd0;
+            wire [7:0] left_0 = restart_windows[record_carrier][0] & ~(report_restart_record ? 8'd0 : taken);
+            wire [7:0] left_1 = restart_windows[record_carrier][1] & ~(report_restart_record ? taken : 8'd0);
+            wire [7:0] windows = {occupied(record_carrier, 1), occupied(record_carrier, 0)};
+            wire oldest_left = oldest ? |left_1 : |left_0;
+            wire other_left = oldest ? |left_0 : |left_1;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    restart_windows[record_carrier][0] <= 8'd0;
+                    restart_windows[record_carrier][1] <= 8'd0;
+                    restart_oldest[record_carrier] <= 1'b0;
+                end else begin
+                    restart_windows[record_carrier][0] <= left_0 | ((here && !target) ? windows : 8'd0);
+                    restart_windows[record_carrier][1] <= left_1 | ((here && target) ? windows : 8'd0);
+                    // Let the other record become the oldest once the oldest is reported
+                    if (!oldest_left && (other_left || (here && oldest_busy))) begin
+                        restart_oldest[record_carrier] <= !oldest;
+                    end
+                end
+                for (int parity = 0; parity < 2; parity = parity + 1) begin
+                    if (here && |occupied(record_carrier, parity)) begin
+                        restart_symbol[record_carrier][target][parity] <= symbol_number_table[2*record_carrier+parity];
+                    end
+                end
             end
         end
-    end
+    endgenerate
+
+    // Update the records of windows dropped at arming. A window that still waits in the arming
+    // parity's slot expires, unless it is the candidate, which is dropped as expired where it stands.
+    genvar arm_carrier;
+    generate
+        for (arm_carrier = 0; arm_carrier < CARRIERS; arm_carrier = arm_carrier + 1) begin : g_arm_record
+            wire candidate_here = candidate_valid && candidate_carrier == CW'(arm_carrier) && candidate_count[0] == arm_count[0];
+            wire [3:0] waiting = occupied(arm_carrier, 32'(arm_count[0])) & ~({3'd0, candidate_here} << candidate_group);
+            wire expiring = arm_hit[arm_carrier] && !restart_hit[arm_carrier];
+            wire [3:0] before_taken = {3'd0, report_take && report_before && report_before_carrier == CW'(arm_carrier)} << report_before_group;
+            wire [3:0] cut_taken = {3'd0, report_take && report_cut && report_cut_carrier == CW'(arm_carrier)} << report_cut_group;
+            wire [3:0] expired_taken = {3'd0, report_take && report_expired && report_expired_carrier == CW'(arm_carrier)} << report_expired_group;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    before_groups[arm_carrier] <= 4'd0;
+                    cut_groups[arm_carrier] <= 4'd0;
+                    expired_groups[arm_carrier] <= 4'd0;
+                end else begin
+                    before_groups[arm_carrier] <= (before_groups[arm_carrier] & ~before_taken)
+                                                | (arm_hit[arm_carrier] ? arm2_groups & arm_before : 4'd0);
+                    cut_groups[arm_carrier] <= (cut_groups[arm_carrier] & ~cut_taken)
+                                             | (arm_cut[arm_carrier] ? arm2_groups & ~arm_before : 4'd0);
+                    expired_groups[arm_carrier] <= (expired_groups[arm_carrier] & ~expired_taken)
+                                                 | (expiring ? waiting : 4'd0);
+                end
+                if (arm_hit[arm_carrier] && |(arm2_groups & (arm_before | {4{arm_cut[arm_carrier]}}))) begin
+                    before_symbol[arm_carrier] <= arm2_number;
+                end
+                if (expiring && |waiting) begin
+                    expired_symbol[arm_carrier] <= symbol_number_table[2*arm_carrier+arm_count[0]];
+                end
+            end
+        end
+    endgenerate
+
+    // Hold a carrier's next start of symbol while one is arming or its drop records wait, so that
+    // no record takes a second drop before the first is reported
+    genvar hold_carrier;
+    generate
+        for (hold_carrier = 0; hold_carrier < CARRIERS; hold_carrier = hold_carrier + 1) begin : g_hold
+            assign symbol_hold[hold_carrier] = (symbol_valid && symbol_carrier == 3'(hold_carrier))
+                                             || (arm1_valid && arm1_carrier == CW'(hold_carrier))
+                                             || arm_hit[hold_carrier]
+                                             || |restart_windows[hold_carrier][0] || |restart_windows[hold_carrier][1]
+                                             || |before_groups[hold_carrier] || |cut_groups[hold_carrier]
+                                             || |expired_groups[hold_carrier];
+        end
+    endgenerate
 
     // Update the overtaken records
     generate
