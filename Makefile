@@ -10,22 +10,11 @@ DESIGN       := ulrx
 # The released build has one lane and its derivative two. LANES=2 without a
 # level picks the two-lane level, so BUILD=build/ulrx_dual LANES=2 make place
 # still works. The two-lane sign-off runs fewer jobs to stay within memory.
-LEVELS                := ulrx ulrx_dual ulrx_eco ulrx_dual_eco
+LEVELS                := ulrx ulrx_dual
 LEVEL_LANES_ulrx      := 1
 LEVEL_LANES_ulrx_dual := 2
-LEVEL_LANES_ulrx_eco  := 1
-LEVEL_LANES_ulrx_dual_eco := 2
 LEVEL_JOBS_ulrx       := 6
 LEVEL_JOBS_ulrx_dual  := 3
-LEVEL_JOBS_ulrx_eco   := 6
-LEVEL_JOBS_ulrx_dual_eco := 3
-
-# ECO levels
-# An ECO level starts from the final routed database of its released level
-# and carries the patches in eco/ into it. Its RTL is a patched copy in its
-# build folder, and the released level is rebuilt from the untouched RTL.
-ECO_START_ulrx_eco      := ulrx
-ECO_START_ulrx_dual_eco := ulrx_dual
 ifeq ($(origin LEVEL),undefined)
 LEVEL := $(if $(filter 2,$(LANES)),ulrx_dual,ulrx)
 endif
@@ -42,15 +31,7 @@ SIGNOFF_JOBS   ?= $(LEVEL_JOBS_$(LEVEL))
 NUM_THREADS  ?= 8
 BUILD        ?= build/$(LEVEL)
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
-RELEASED_RTL := $(sort $(wildcard $(CURDIR)/rtl/*.v $(CURDIR)/rtl/*.sv))
-START_LEVEL  := $(ECO_START_$(LEVEL))
-ifneq ($(START_LEVEL),)
-START_BUILD  ?= build/$(START_LEVEL)
-ECO_SOURCE   := $(BUILD)/source
-# The patched copy wins over an RTL_FILES that a calling make exported
-RTL_FILES    := $(patsubst $(CURDIR)/rtl/%,$(abspath $(ECO_SOURCE))/rtl/%,$(RELEASED_RTL))
-endif
-RTL_FILES    ?= $(RELEASED_RTL)
+RTL_FILES    ?= $(sort $(wildcard $(CURDIR)/rtl/*.v $(CURDIR)/rtl/*.sv))
 SDC          ?= $(firstword $(wildcard $(CURDIR)/constraints/ulrx_func.sdc) $(CURDIR)/$(BUILD)/ulrx_scratch.sdc)
 SHIFT_SDC    ?= constraints/ulrx_shift.sdc
 OPENROAD     ?= openroad
@@ -100,7 +81,7 @@ picture: $(BUILD)/$(DESIGN).png
 flow-ci: place check early
 
 # Synthesis
-$(STAMPS)/synth.sha: $(if $(START_LEVEL),$(ECO_SOURCE)/patched) FORCE
+$(STAMPS)/synth.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
@@ -141,62 +122,12 @@ $(STAMPS)/eco.sha: $(BUILD)/5_route.odb FORCE
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.sha
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
 
-ifeq ($(START_LEVEL),)
 # Fill and final views
 $(STAMPS)/final.sha: $(BUILD)/5_eco.odb FORCE
 	$(call stamp,$< $(FLOW_SETTINGS) flow/finish.tcl)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.sha
 	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
-else
-# Patched copy of the released RTL and bench
-$(ECO_SOURCE)/patched: FORCE
-	@mkdir -p $(LOGS)
-	bash scripts/eco_source.sh $(ECO_SOURCE) 2>&1 | tee $(LOGS)/eco_source.log
-	@{ find eco -name '*.patch' | sort | xargs sha256sum; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# Released level's final database, from the untouched RTL
-$(START_BUILD)/6_final.odb: FORCE
-	$(MAKE) --no-print-directory final LEVEL=$(START_LEVEL) BUILD=$(START_BUILD) RTL_FILES="$(RELEASED_RTL)"
-
-$(START_BUILD)/1_synth.v: $(START_BUILD)/6_final.odb ;
-
-# Edits that the patched netlist asks of the released one
-$(STAMPS)/eco_edits.sha: $(START_BUILD)/1_synth.v $(BUILD)/1_synth.v FORCE
-	$(call stamp,$(START_BUILD)/1_synth.v $(BUILD)/1_synth.v scripts/eco_diff.py)
-
-$(BUILD)/eco_edits.txt: $(STAMPS)/eco_edits.sha
-	$(PYTHON_EXE) scripts/eco_diff.py $(START_BUILD)/1_synth.v $(BUILD)/1_synth.v \
-	  --liberty '$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*' --output $@ 2>&1 | tee $(LOGS)/eco_edits.log
-
-# Functional ECO on the released final database
-$(STAMPS)/eco_placed.sha: $(START_BUILD)/6_final.odb $(BUILD)/eco_edits.txt FORCE
-	$(call stamp,$(START_BUILD)/6_final.odb $(BUILD)/eco_edits.txt $(FLOW_SETTINGS) flow/functional_eco.tcl scripts/def_trim.py)
-
-$(BUILD)/6_eco_placed.def: $(STAMPS)/eco_placed.sha
-	ECO_START_DB=$(abspath $(START_BUILD))/6_final.odb ECO_EDITS=$(abspath $(BUILD))/eco_edits.txt \
-	  $(LAYOUT) flow/functional_eco.tcl 2>&1 | tee $(LOGS)/6_eco_placed.log
-	$(PYTHON_EXE) scripts/def_trim.py $(BUILD)/6_eco_kept.def $(BUILD)/6_eco_lost_pins.txt \
-	  --output $@ 2>&1 | tee -a $(LOGS)/6_eco_placed.log
-
-# Route the ECO's nets with all other wires held
-$(STAMPS)/eco_routed.sha: $(BUILD)/6_eco_placed.def FORCE
-	$(call stamp,$(BUILD)/6_eco_placed.def $(BUILD)/6_eco_touched.txt $(BUILD)/6_eco_route.guide $(FLOW_SETTINGS) flow/eco_route.tcl)
-
-$(BUILD)/6_eco_routed.def: $(STAMPS)/eco_routed.sha
-	$(LAYOUT) flow/eco_route.tcl 2>&1 | tee $(LOGS)/6_eco_routed.log
-
-# Splice the new wires into the placed change, fill and time it
-$(STAMPS)/functional_eco.sha: $(BUILD)/6_eco_routed.def FORCE
-	$(call stamp,$(BUILD)/6_eco_placed.def $(BUILD)/6_eco_routed.def $(BUILD)/6_eco_rerouted.txt $(BUILD)/6_eco_added.txt \
-	  scripts/def_splice.py $(FLOW_SETTINGS) flow/eco_finish.tcl)
-
-$(BUILD)/6_final.odb: $(STAMPS)/functional_eco.sha
-	$(PYTHON_EXE) scripts/def_splice.py $(BUILD)/6_eco_placed.def $(BUILD)/6_eco_routed.def $(BUILD)/6_eco_rerouted.txt \
-	  --output $(BUILD)/6_eco_spliced.def 2>&1 | tee $(LOGS)/6_eco_spliced.log
-	$(LAYOUT) flow/eco_finish.tcl 2>&1 | tee $(LOGS)/6_final.log
-endif
 
 # GDS with the macros' views
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds_merge.py
@@ -209,8 +140,9 @@ $(BUILD)/$(DESIGN).png: $(PICTURE_DEF) flow/picture.tcl
 	  $(OPENROAD) -no_splash -threads $(NUM_THREADS) -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
 # Hold the placed design to the floorplan and scan targets
-# An ECO level has no placement of its own, so its final layout is held.
-check: $(BUILD)/$(if $(START_LEVEL),6_final,3_place).odb
+# CHECK_STAGE=6_final holds the final layout, with its repair buffers, instead.
+CHECK_STAGE ?= 3_place
+check: $(BUILD)/$(CHECK_STAGE).odb
 	CHECK_DB=$(abspath $<) $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # Early sign-off on the placed layout: constraints and taps
@@ -336,5 +268,5 @@ handoff-check:
 # The recipe must not name $(MAKE): make runs such a line even under -n, and
 # this one empties the build folder and starts the sign-off command.
 signoff:
-	LEVEL=$(LEVEL) BUILD=$(BUILD) START_BUILD=$(START_BUILD) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/signoff.sh
+	LEVEL=$(LEVEL) BUILD=$(BUILD) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/signoff.sh
 .PHONY: signoff

@@ -7,8 +7,7 @@ cd "$(dirname "$0")/.."
 # The function sign-off and the layout of a level run at once, because
 # either alone takes most of the half hour that CI aims at. make ci exports
 # the default level's LEVEL and LANES, which would override the other
-# level's in every make call below, and its RTL_FILES, which would give an
-# ECO level the released RTL.
+# level's in every make call below.
 unset LEVEL LANES RTL_FILES
 levels=${CI_LEVELS:-ulrx ulrx_dual}
 threads=${CI_THREADS:-4}
@@ -89,18 +88,6 @@ layout_track() {
 
     # Prove the last netlist equal to the RTL
     step "$level" equivalence "${make_level[@]}" equivalence
-
-    # Carry the ECO into the final layout, gate its slack and prove its netlist
-    # The ECO's stage fails on a router violation. Its bench runs on the
-    # patched copy that the stage's synthesis made.
-    local eco=${level}_eco
-    local eco_build=$build_root/$eco
-    local make_eco=(make --no-print-directory LEVEL="$eco" BUILD="$eco_build" START_BUILD="$build" NUM_THREADS="$threads")
-    step "$level" eco-flow "${make_eco[@]}" final
-    step "$level" eco-slack python3 scripts/check_stage.py "$eco" "$eco_build/logs/6_final.log" signoff/pending
-    step "$level" eco-equivalence "${make_eco[@]}" equivalence
-    step "$level" eco-bench signoff run "signoff/$eco.toml" --only lock,design,bench \
-        -j "$function_jobs" --out "$signoff_root-function-$eco"
 
     echo done >"$results/$level.layout.done"
 }

@@ -59,16 +59,11 @@ signoff_command() {
     tail -n 1 "$logs/signoff_command.log" | grep -q "^SIGNOFF PASS"
 }
 
-# Empty the build folder, and that of the released level under an ECO
+# Empty the build folder
 start=$SECONDS
 make --no-print-directory clean-build LEVEL="$level" BUILD="$build"
-emptied=$build
-if [ -n "${START_BUILD:-}" ]; then
-    rm -rf "$START_BUILD"
-    emptied="$build and $START_BUILD"
-fi
 mkdir -p "$logs"
-summary+=("$(printf '%-9s %-5s %6d s  %s' clean pass $((SECONDS - start)) "$emptied emptied")")
+summary+=("$(printf '%-9s %-5s %6d s  %s' clean pass $((SECONDS - start)) "$build emptied")")
 
 # Build the layout to GDS
 step flow make --no-print-directory gds LEVEL="$level" BUILD="$build"
@@ -82,11 +77,9 @@ step bist make --no-print-directory check-bist LEVEL="$level" BUILD="$build"
 step xprop make --no-print-directory check-xprop LEVEL="$level" BUILD="$build"
 step metrics make --no-print-directory check-metrics LEVEL="$level" BUILD="$build"
 
-# Hold an ECO's layout to the floorplan, and plant memory defects in its netlist
-if [ -n "${START_BUILD:-}" ]; then
-    step floorplan make --no-print-directory check LEVEL="$level" BUILD="$build"
-    step defects make --no-print-directory check-bist-defects LEVEL="$level" BUILD="$build"
-fi
+# Hold the final layout to the floorplan and scan targets, and plant memory defects in its netlist
+step floorplan make --no-print-directory check LEVEL="$level" BUILD="$build" CHECK_STAGE=6_final
+step defects make --no-print-directory check-bist-defects LEVEL="$level" BUILD="$build"
 
 # Write the hand-off views
 step handoff make --no-print-directory handoff LEVEL="$level" BUILD="$build" IR_REPORT="$report"
