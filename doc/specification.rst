@@ -137,14 +137,23 @@ points:
   reaches back before R. Only while the flag is set are windows compared
   with R, as (s0 - R) mod 2^20 >= 2^19, so the counter's wrap-around never
   drops a window;
-* deadline: when the writer writes a word of the carrier at least 512 words
-  past the window's first word (word s0 / 8) while the window is not issued;
+* deadline: when the writer writes, or holds ready to write, a word of the
+  carrier at least 512 words past the window's first word (word s0 / 8)
+  while the window is not issued. The word that the writer holds is judged
+  too, because it may be written in the issue cycle and a lane shows a new
+  window to the overtaken test only in the cycle after it takes the issue;
 * overtaken: when the writer writes a word of the carrier at least 512 words
   past the next word that the window's lane has not fetched yet;
 * expired: when the carrier's symbol n + 2 starts while the window is not
-  issued;
+  issued. The configuration store writes symbol n + 2's set in the cycle in
+  which the writer reports its start, so the candidate counts a symbol as
+  started from its first arming stage on. A window that is still in its slot
+  when symbol n + 2 arms that slot is dropped there;
 * restart: when the carrier's stream restarts while the window is armed or
   queued.
+
+Each window is dropped at exactly one of these points, and its report gives
+that point's kind.
 
 Both tests take the difference of the two word numbers modulo 2^17 and
 fire for 512 to 65,535, not only for 512. The end of an ingress reset moves
@@ -305,16 +314,37 @@ in a record of one symbol per carrier, apart from the restart's slot
 records, because the arming symbol reuses the slots of symbol n - 2, whose
 windows the same restart may record.
 
-Two starts of symbol of one carrier that the writer takes on consecutive
-cycles are settled by the same rule. The first arms in the cycle of the
-spacing restart that the second causes, so its windows are dropped with
-kind 12, and the second begins the new stream. Beats are taken on
-consecutive cycles only from a backlog in the ingress FIFO, for example
-behind a configuration beat held beyond the bound on open packets.
+Drops wait in records until the report path takes them, one a cycle:
+
+=====================  ==============================================  ======
+Record                 Contents, per served carrier                    Kind
+=====================  ==============================================  ======
+restart (two)          the occupied slots at a restart, and the         12
+                       symbol of each parity
+cut                    the groups of an arming cut by a restart, and   12
+                       its symbol
+before start           the groups of an arming that reach back before  10
+                       the stream's start, and its symbol
+expired                the windows still in the slots that an arming   11
+                       takes again, and their symbol
+=====================  ==============================================  ======
+
+A record must never take a second drop before the first is reported, since
+the two would merge into one report. The writer therefore holds a start of
+symbol at the head of the ingress FIFO while its carrier has a start in the
+two arming stages or a drop in any record. Between two armings of a carrier
+only restarts can record, and the first restart already frees every slot,
+so a second one finds slots occupied only after the arming that was under
+way. The second restart record takes those. A restart or an arming also
+purges the windows that leave their slots from the release queue, its head
+and the candidate register, since the records report them, so no stale
+entry ever reaches the candidate.
 
 Released windows wait in a release queue of 8C entries. One entry holds the
 windows of one carrier and symbol that one history write released, up to
-four groups, and they leave it in group order. The queue is first in, first
+four groups, and they leave it in group order. A restart of the carrier
+clears the groups of its entries, and an arming clears those of the entries
+of its carrier and slot parity. The queue is first in, first
 out, which is deadline order. Its depth covers every window released within
 one deadline, because one carrier releases at most eight entries in that
 time. The head moves into a candidate register, where it is judged against

@@ -617,6 +617,26 @@ module fft_lane #(
         end
     end
 
+    // Check that an issued window is shown to the scheduler's overtaken test in the next cycle.
+    // The scheduler judges a window's first word up to its issue, and that test covers it from here
+    // to its first read.
+    reg shown_watch;
+    reg [2:0] shown_carrier;
+    reg [16:0] shown_word;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            shown_watch <= 1'b0;
+        end else begin
+            shown_watch <= issue_valid;
+        end
+        shown_carrier <= issue_carrier;
+        shown_word <= issue_start[19:3];
+        if (shown_watch) begin
+            assert (!checks_armed || (next_active && next_carrier == shown_carrier && next_word == shown_word));
+        end
+    end
+
     // Check that a waiting window starts in the input cycle after the previous one's last sample,
     // unless a read was refused since it was issued.
     reg refused;
