@@ -184,9 +184,13 @@ several causes, its report may give the kind of any of them.
 A start-of-symbol beat waits at the head of the ingress FIFO while the
 previous start of its carrier is still being armed (three ``core_clk``
 cycles) and while drop reports of that carrier from an arming or a restart
-wait to leave the scheduler, one report a cycle. Only starts of one carrier
-closer than a few beats meet this wait, and ``s_axis_tready`` can then fall
-until the FIFO drains.
+wait to leave the scheduler, one report a cycle, lowest carrier first. In
+steady streams no report waits. The first start of a carrier after a
+restart that dropped windows, and a start that follows another of its
+carrier within a few beats, wait for those reports: about 8C + 8
+``core_clk`` cycles (40 in ``ulrx``, 72 in ``ulrx_dual``) after a restart
+of every stream. Beats that arrive meanwhile fill the FIFO, and
+``s_axis_tready`` falls while it is full.
 
 Egress beats
 ------------
@@ -327,7 +331,9 @@ falls. The core domain and the FIFO's read side enter reset only after the
 ingress port has closed, because the FIFO's write side signals its closing
 across to ``core_clk``. ``bin_valid`` falls, and the core enters reset,
 within five ``core_clk`` edges after the fifth ``rx_clk`` edge that follows
-the fall of ``core_rst_n`` (13.7 ns at most). A stream restart that an ingress reset
+the fall of ``core_rst_n`` (13.8 ns at most). The FIFO's read side stops
+taking entries as soon as the closing reaches it, before the write side's
+pointer is cleared. A stream restart that an ingress reset
 causes takes effect when the reset ends, and only once ``s_axis_tready`` has
 risen again. The drop reports (kind 12) that it causes therefore leave after
 that rise.
@@ -390,7 +396,10 @@ reaches the history writer 1 ``rx_clk`` cycle and 2 to 4 ``core_clk``
 cycles later (3.45 to 4.87 ns, the last cycle being allowed for the
 synchronizer). The writer counts into the new stream from the cycle that
 begins at t_end. Within the bound on open packets (section "Egress
-beats") no beat waits in the ingress FIFO at the end of a test, so:
+beats") no beat waits in the ingress FIFO at the end of a test, unless a
+stream restarted (or an ingress reset ended) within 128 ``core_clk`` cycles
+before t_end, so that a start of symbol waits for its drop reports (section
+"Windows"). Without such a restart:
 
 ====================================  ======================================
 Beat accepted                         Stream
@@ -420,7 +429,8 @@ Kind      Cause
           the old stream, whose arming meets the restart
 ========  ================================================================
 
-The reports of kind 12 leave after the rise of ``test_bist_done``. As for
+The reports of kind 12 that the end of the test causes leave after the rise
+of ``test_bist_done``. As for
 every drop, a report can be lost while the drop share is full (section
 "Egress beats"), and the drop is still counted.
 

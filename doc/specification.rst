@@ -349,7 +349,14 @@ out, which is deadline order. Its depth covers every window released within
 one deadline, because one carrier releases at most eight entries in that
 time. The head moves into a candidate register, where it is judged against
 its deadline, its expiry and its carrier's restarts, and it then issues or
-drops in the next cycle at the earliest.
+drops in the next cycle at the earliest. The candidate is judged, and issued
+or dropped, in one cycle, and its mask and step are read from the store in
+that cycle. A restart of its carrier in the same cycle excludes it from the
+judgement, and the arming of its slot's next symbol drops it as expired, so
+a window is never both issued and recorded. The lane takes
+the issue in the next cycle and shows the window to the overtaken test in
+the cycle after, when the writer's report of a write made in the cycle
+after the issue reaches the test.
 
 The scheduler issues at most one window a cycle, to a ready lane, lane 0
 first. With two lanes two windows are thus never issued in the same cycle,
