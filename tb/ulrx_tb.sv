@@ -74,6 +74,16 @@ module ulrx_tb;
   int rx_open_edges = 0;
   int core_open_edges = 0;
 
+  // bin_valid is timed in core_clk edges from the fifth rx_clk edge after core_rst_n falls, because the core
+  // enters reset only after the ingress port has closed
+  int core_entry_edges = 5;
+  longint core_fall_ps = 0;
+  int rx_edges_after_core_fall = 0;
+  longint port_closed_ps = 0;
+  int core_edges_after_close = 0;
+  int valid_late_edges = 0;
+  bit model_reset_due = 0;
+
   // Clocks
   int core_period_ps;
   int rx_period_ps = 2035;
@@ -215,6 +225,15 @@ module ulrx_tb;
     end else begin
       rx_edges_in_reset = 0;
     end
+
+    // Time the fifth rx_clk edge after core_rst_n fell
+    if (core_rst_n) begin
+      rx_edges_after_core_fall = 0;
+    end else if (rx_edge_now_ps > core_fall_ps && rx_edges_after_core_fall <= port_close_edges) begin
+      rx_edges_after_core_fall++;
+      if (rx_edges_after_core_fall > port_close_edges)
+        port_closed_ps = rx_edge_now_ps;
+    end
     if (checks_on && rx_rst_n && core_rst_n && $isunknown(s_axis_tready))
       fail("s_axis_tready is unknown");
     if (refusals_checked && rx_rst_n && core_rst_n && s_axis_tvalid && s_axis_tready !== 1'b1) begin
@@ -332,10 +351,19 @@ module ulrx_tb;
     end else begin
       core_edges_in_reset = 0;
     end
+
+    // Count core_clk edges after the fifth rx_clk edge. An edge at the same time is not after it.
+    if (core_rst_n) begin
+      core_edges_after_close = 0;
+    end else if (rx_edges_after_core_fall > port_close_edges && now_ps() > port_closed_ps) begin
+      core_edges_after_close++;
+      if (bin_valid !== 1'b0)
+        valid_late_edges = core_edges_after_close;
+    end
     if (checks_on) begin
-      if (!core_rst_n && core_edges_in_reset > port_close_edges && bin_valid !== 1'b0)
-        fail($sformatf("bin_valid is %b at the core_clk edge %0d after core_rst_n fell", bin_valid,
-                       core_edges_in_reset));
+      if (core_edges_after_close > core_entry_edges && bin_valid !== 1'b0)
+        fail($sformatf("bin_valid is %b at the core_clk edge %0d after the fifth rx_clk edge since core_rst_n fell",
+                       bin_valid, core_edges_after_close));
       if (core_rst_n && $isunknown(bin_valid))
         fail("bin_valid is unknown");
       if (bin_valid === 1'b1 && ($isunknown(bin_tag) || $isunknown(bin_data)))
@@ -448,6 +476,12 @@ module ulrx_tb;
     bist_done_previous = test_bist_done;
     bist_fail_previous = test_bist_fail;
     bist_fail_id_previous = test_bist_fail_id;
+
+    // Reset the model once the core must be in reset, after the last beat that it may send
+    if (model_reset_due && core_edges_after_close >= core_entry_edges) begin
+      model_reset_due = 0;
+      model.core_reset(core_cycle);
+    end
 
     model.tick(core_cycle, ready_now);
 
@@ -678,8 +712,12 @@ module ulrx_tb;
     reset_change_time = $realtime;
     rx_open_edges = 0;
     core_open_edges = 0;
-    if (core)
+    valid_late_edges = 0;
+    if (core) begin
+      core_fall_ps = now_ps();
+      model_reset_due = 1;
       core_rst_n = 0;
+    end
     if (receiver)
       rx_rst_n = 0;
     ingress_restart_closed = receiver && !core;
@@ -688,16 +726,17 @@ module ulrx_tb;
       bist_done_seen = 0;
     end
 
-    // Let the model reset once both ports must be closed
+    // Let the model reset once the ingress port must be closed. After a core reset the core_clk monitor resets
+    // it later, once the core must be in reset.
     repeat (port_close_edges + 1)
       @(posedge rx_clk);
-    if (core)
-      model.core_reset(core_cycle);
-    else
+    if (!core)
       model.receiver_reset(core_cycle, 160);
     #(low_ns - ($realtime - fall));
     $display("PROGRESS: reset released after %0.3f ns, s_axis_tready open for %0d rx_clk edges and bin_valid for %0d core_clk edges after the fall",
              $realtime - fall, rx_open_edges, core_open_edges);
+    if (core)
+      $display("PROGRESS: bin_valid high for %0d core_clk edges after the fifth rx_clk edge", valid_late_edges);
     reset_change_time = $realtime;
     core_rst_n = 1;
     rx_rst_n = 1;
@@ -945,10 +984,20 @@ module ulrx_tb;
       #(delay_ns);
       $display("PROGRESS: %s reset %0d, %0.1f ns after a transfer, carrier %0d, amplitude %0d",
                together ? "both" : "core", it, delay_ns, c, amplitude[c]);
-      ready_low = 0;
-      ready_toggle = 1;
-      bin_ready = it % 2;
-      pulse_reset(1, together, minimum_reset_ns);
+
+      // Start the toggling only once s_axis_tready is low. The core cannot enter reset before then, and earlier
+      // toggling could drain the egress before its port closes.
+      fork
+        pulse_reset(1, together, minimum_reset_ns);
+        begin
+          repeat (port_close_edges + 1)
+            if (s_axis_tready !== 1'b0)
+              @(posedge rx_clk);
+          ready_low = 0;
+          ready_toggle = 1;
+          bin_ready = it % 2;
+        end
+      join
       ready_toggle = 0;
       check_ready_after_reset(together ? "both" : "core");
       wait_driver();
@@ -2831,6 +2880,7 @@ module ulrx_tb;
     void'($value$plusargs("lanes=%d", lanes));
     model = new(lanes);
     void'($value$plusargs("port_close_edges=%d", port_close_edges));
+    void'($value$plusargs("core_entry_edges=%d", core_entry_edges));
     for (int c = 0; c < 8; c++) begin
       amplitude[c] = -1;
       next_symbol[c] = 0;
