@@ -74,14 +74,15 @@ module ulrx_tb;
   int rx_open_edges = 0;
   int core_open_edges = 0;
 
-  // bin_valid is timed in core_clk edges from the fifth rx_clk edge after core_rst_n falls, because the core
-  // enters reset only after the ingress port has closed
+  // bin_valid and the memory test flags are timed in core_clk edges from the fifth rx_clk edge after core_rst_n
+  // falls, because the core enters reset only after the ingress port has closed
   int core_entry_edges = 5;
   longint core_fall_ps = 0;
   int rx_edges_after_core_fall = 0;
   longint port_closed_ps = 0;
   int core_edges_after_close = 0;
   int valid_late_edges = 0;
+  int flags_late_edges = 0;
   bit model_reset_due = 0;
 
   // Clocks
@@ -359,11 +360,17 @@ module ulrx_tb;
       core_edges_after_close++;
       if (bin_valid !== 1'b0)
         valid_late_edges = core_edges_after_close;
+      if (test_bist_done !== 1'b0 || test_bist_fail !== 1'b0 || test_bist_fail_id !== 5'd0)
+        flags_late_edges = core_edges_after_close;
     end
     if (checks_on) begin
       if (core_edges_after_close > core_entry_edges && bin_valid !== 1'b0)
         fail($sformatf("bin_valid is %b at the core_clk edge %0d after the fifth rx_clk edge since core_rst_n fell",
                        bin_valid, core_edges_after_close));
+      if (core_edges_after_close > core_entry_edges + 1
+          && (test_bist_done !== 1'b0 || test_bist_fail !== 1'b0 || test_bist_fail_id !== 5'd0))
+        fail($sformatf("memory test flags done %b fail %b id %0d at the core_clk edge %0d after the fifth rx_clk edge since core_rst_n fell",
+                       test_bist_done, test_bist_fail, test_bist_fail_id, core_edges_after_close));
       if (core_rst_n && $isunknown(bin_valid))
         fail("bin_valid is unknown");
       if (bin_valid === 1'b1 && ($isunknown(bin_tag) || $isunknown(bin_data)))
@@ -713,6 +720,7 @@ module ulrx_tb;
     rx_open_edges = 0;
     core_open_edges = 0;
     valid_late_edges = 0;
+    flags_late_edges = 0;
     if (core) begin
       core_fall_ps = now_ps();
       model_reset_due = 1;
@@ -736,7 +744,8 @@ module ulrx_tb;
     $display("PROGRESS: reset released after %0.3f ns, s_axis_tready open for %0d rx_clk edges and bin_valid for %0d core_clk edges after the fall",
              $realtime - fall, rx_open_edges, core_open_edges);
     if (core)
-      $display("PROGRESS: bin_valid high for %0d core_clk edges after the fifth rx_clk edge", valid_late_edges);
+      $display("PROGRESS: bin_valid high for %0d and the memory test flags set for %0d core_clk edges after the fifth rx_clk edge",
+               valid_late_edges, flags_late_edges);
     reset_change_time = $realtime;
     core_rst_n = 1;
     rx_rst_n = 1;
@@ -1743,8 +1752,9 @@ module ulrx_tb;
   endtask
 
   // Memory test through the test pins, from idle, started in mid-window, among timeouts, at an ingress reset's
-  // end and with starts of symbol around its end. The two-lane build leaves out the timeouts and the ingress reset
-  // to keep its runs short, since a test of 26 SRAMs takes twice as long, and +timed_parts=1 brings them back.
+  // end and with starts of symbol around its end, and then a core reset that clears its flags. The two-lane build
+  // leaves out the timeouts and the ingress reset to keep its runs short, since a test of 26 SRAMs takes twice as
+  // long, and +timed_parts=1 brings them back.
   task automatic test_bist();
     config_t cfg;
     bit timed_parts = (lanes == 1);
@@ -1845,6 +1855,15 @@ module ulrx_tb;
     if (timed_parts)
       bist_timed_parts(idle_cycles);
     bist_end_starts(idle_ps);
+
+    // Clear the flags of the last test by a core reset
+    $display("PROGRESS: core reset after a memory test, flags done %b fail %b id %0d", test_bist_done,
+             test_bist_fail, test_bist_fail_id);
+    if (test_bist_done !== 1'b1)
+      fail("bench: test_bist_done is not high before the core reset");
+    pulse_reset(1, 0, minimum_reset_ns);
+    check_ready_after_reset("core");
+    wait_core(200);
   endtask
 
   // Parts timed from the idle test's length
