@@ -331,7 +331,8 @@ falls. The core domain and the FIFO's read side enter reset only after the
 ingress port has closed, because the FIFO's write side signals its closing
 across to ``core_clk``. ``bin_valid`` falls, and the core enters reset,
 within five ``core_clk`` edges after the fifth ``rx_clk`` edge that follows
-the fall of ``core_rst_n`` (13.8 ns at most). The FIFO's read side stops
+the fall of ``core_rst_n`` (13.8 ns at most), so ``bin_valid`` is low from
+the sixth such ``core_clk`` edge. The FIFO's read side stops
 taking entries as soon as the closing reaches it, before the write side's
 pointer is cleared. A stream restart that an ingress reset
 causes takes effect when the reset ends, and only once ``s_axis_tready`` has
@@ -362,9 +363,9 @@ before the test waits for the lanes, and ``test_bist_done`` rises at the
 end. ``test_bist_fail`` and ``test_bist_fail_id`` then hold the result until
 the next start. ``test_bist_fail_id`` is 0 while ``test_bist_fail`` is 0.
 A core reset clears all three one ``core_clk`` edge after the core enters
-reset (section "Resets"), within six ``core_clk`` edges after the fifth
-``rx_clk`` edge that follows the fall of ``core_rst_n``, and they stay 0
-until the next start.
+reset (section "Resets"), so they are 0 from the seventh ``core_clk`` edge
+after the fifth ``rx_clk`` edge that follows the fall of ``core_rst_n``, and
+they stay 0 until the next start.
 
 The history banks take the first 8 x ``LANES`` ids, each bank its own
 number (2 x carrier + word parity). The five memories of lane l follow at
