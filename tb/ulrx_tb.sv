@@ -195,6 +195,11 @@ module ulrx_tb;
   int timed_carrier = -1;
   longint timed_accepts[$];
 
+  // Fates allowed beside the model's for the windows of one carrier's next starts of symbol, one mask per start,
+  // applied as the port takes it
+  int extra_carrier = -1;
+  int extra_fates[$];
+
   // First sample beat of each carrier after an ingress reset
   bit first_beats_watched = 0;
   bit first_beat_seen[8];
@@ -248,7 +253,15 @@ module ulrx_tb;
         else
           burst.push_back(beat);
       end else begin
+        int windows_before;
+        windows_before = model.book.list.size();
         model.accept(s_axis_tdata, s_axis_tuser, s_axis_tlast, core_cycle);
+        if (!s_axis_tuser[8] && s_axis_tuser[3] && s_axis_tuser[2:0] == extra_carrier && extra_fates.size() > 0) begin
+          int extra;
+          extra = extra_fates.pop_front();
+          for (int w = windows_before; w < model.book.list.size(); w++)
+            model.book.list[w].extra_allowed |= extra;
+        end
       end
       accepted_beats++;
       drive_holding = 0;
@@ -704,6 +717,21 @@ module ulrx_tb;
   endtask
 
   real minimum_reset_ns = 32.0 * 2.0345;
+
+  // Let a carrier whose silence nears the timeout time out first, because a beat close to it is ambiguous
+  task automatic settle_timeouts();
+    bit near;
+    do begin
+      near = 0;
+      for (int c = 0; c < 4 * lanes; c++)
+        if ((model.active[c] && core_cycle - model.last_beat_time[c] > 65536 - 4000)
+            || (!model.active[c] && model.timeout_time[c] > 0
+                && core_cycle - model.timeout_time[c] < 2 * model.timeout_guard))
+          near = 1;
+      if (near)
+        wait_core(64);
+    end while (near);
+  endtask
 
   // Ingress ready after release: must rise within 16 rx_clk cycles
   task automatic check_ready_after_reset(string which);
@@ -1332,20 +1360,7 @@ module ulrx_tb;
       while (model.acks.size() > 0)
         wait_core(16);
 
-      // Let a carrier whose silence nears the timeout time out first, because a beat close to it is ambiguous
-      begin
-        bit near;
-        do begin
-          near = 0;
-          for (int c = 0; c < carriers; c++)
-            if ((model.active[c] && core_cycle - model.last_beat_time[c] > 65536 - 4000)
-                || (!model.active[c] && model.timeout_time[c] > 0
-                    && core_cycle - model.timeout_time[c] < 2 * model.timeout_guard))
-              near = 1;
-          if (near)
-            wait_core(64);
-        end while (near);
-      end
+      settle_timeouts();
 
       // Start a symbol on every carrier, send the packet for the symbol after the reset and stop each carrier 32
       // samples into a segment. A beat lost in the FIFO then leaves its restart at the same boundary.
@@ -2314,6 +2329,50 @@ module ulrx_tb;
       if (late == 0)
         fail("bench: carrier 2 armed no window after its timeout");
     end
+
+    restart_starts_in_a_row();
+  endtask
+
+  // Six starts of symbol of carrier 1 on consecutive rx_clk cycles, four groups each, with the report queue empty
+  // and bin_ready high. Each start after the first is a spacing restart that drops the four windows of the one
+  // before with kind 12, so the restarts pile up records of one slot half after the other faster than they are
+  // reported. The windows of the first four starts meet their symbol n + 2 as well, so they may carry kind 11. The
+  // last start's windows must be sent.
+  task automatic restart_starts_in_a_row();
+    config_t cfg;
+    int c = 1;
+    int first_window;
+    int log_first;
+    int drops_before;
+    $display("PROGRESS: restarts, six starts of symbol of carrier %0d on consecutive rx_clk cycles", c);
+    settle_timeouts();
+    default_config(cfg);
+    contiguous_map(cfg, 0, 26, 53, 80);
+    for (int g = 0; g < 4; g++)
+      cfg.steps[g] = rng.range(0, 65535);
+    amplitude[c] = 4000;
+    start_phase(c, 1.0, 0.0);
+    put_packet(c, 1, 1, 1, cfg, cursor[c]);
+    put_samples(c, 60);
+    commit();
+    wait_driver();
+    wait_acks(drops_before);
+
+    // Number the starts 1 to 6, so that every report names its own window
+    first_window = model.book.list.size();
+    log_first = report_log.size();
+    extra_carrier = c;
+    extra_fates = '{1 << FATE_EXPIRED, 1 << FATE_EXPIRED, 1 << FATE_EXPIRED, 1 << FATE_EXPIRED, 0, 0};
+    start_phase(c, 1.0, 0.0);
+    for (int k = 1; k <= 6; k++)
+      put_symbol_beats(c, k, 1);
+    put_samples(c, 1140);
+    next_symbol[c] = 7;
+    commit();
+    progress_wait("starts in a row", 5000);
+    drain(30000);
+    extra_carrier = -1;
+    check_drops_once("starts in a row", c, first_window, log_first, drops_before);
   endtask
 
   // Queue positions and window slots
@@ -2450,6 +2509,67 @@ module ulrx_tb;
       wait_core(16);
     if (model.count_acks == acks_before)
       fail("bench: no acknowledge came back to read the drops field");
+    drops = model.last_ack_drops;
+  endtask
+
+  // Check the windows armed from first_window on, once they have drained: each is sent whole or has exactly one drop
+  // report, no report names another window, and the drops field of a later acknowledge has grown by the windows
+  // dropped. The cases keep the drop share open, so no report may be lost.
+  task automatic check_drops_once(string label, int carrier, int first_window, int log_first, int drops_before);
+    int drops_after;
+    int counted;
+    int sent = 0;
+    int dropped = 0;
+    bit named[$];
+    read_drops(carrier, drops_after);
+    model.resolve(core_cycle, 0);
+    for (int r = log_first; r < report_log.size(); r++)
+      named.push_back(0);
+    for (int i = first_window; i < model.book.list.size(); i++) begin
+      window_record w = model.book.list[i];
+      string seen = (w.dut_fate == FATE_NONE) ? "nothing" : model.fate_name(w.dut_fate);
+      string kinds = "";
+      int reports = 0;
+      for (int r = log_first; r < report_log.size(); r++)
+        if (report_log[r].kind >= 8 && report_log[r].carrier == w.carrier && report_log[r].symbol == w.symbol
+            && report_log[r].group == w.group) begin
+          reports++;
+          named[r - log_first] = 1;
+          kinds = {kinds, $sformatf(" %0d", report_log[r].kind)};
+        end
+      $display("PROGRESS: %s: %s seen %s, %0d bin beats, %0d drop reports", label, w.name(), seen, w.beats_seen,
+               reports);
+      if (w.dut_fate == FATE_SENT && w.beats_seen == w.beats.size()) begin
+        sent++;
+        if (reports != 0)
+          fail($sformatf("%s: %s sent whole and also reported dropped (kind%s)", label, w.name(), kinds));
+      end else begin
+        dropped++;
+        if (reports == 0)
+          fail($sformatf("%s: %s not sent whole (seen %s) and never reported dropped", label, w.name(), seen));
+        else if (reports > 1)
+          fail($sformatf("%s: %s reported dropped %0d times (kinds%s), not once", label, w.name(), reports, kinds));
+      end
+    end
+    for (int r = log_first; r < report_log.size(); r++)
+      if (report_log[r].kind >= 8 && !named[r - log_first])
+        fail($sformatf("%s: drop report kind %0d for c%0d s%0d g%0d, which names no window of the case", label,
+                       report_log[r].kind, report_log[r].carrier, report_log[r].symbol, report_log[r].group));
+    counted = (drops_after - drops_before) & 16'hFFFF;
+    $display("PROGRESS: %s: %0d windows, %0d sent whole, %0d dropped, drops field %0d -> %0d", label,
+             model.book.list.size() - first_window, sent, dropped, drops_before, drops_after);
+    if (counted != dropped)
+      fail($sformatf("%s: drops field grew by %0d (%0d -> %0d), but %0d windows were dropped", label, counted,
+                     drops_before, drops_after, dropped));
+  endtask
+
+  // Wait until every acknowledge has left, and return the drops field of the last one
+  task automatic wait_acks(output int drops);
+    longint give_up = core_cycle + 20000;
+    while (model.acks.size() > 0 && core_cycle < give_up)
+      wait_core(16);
+    if (model.acks.size() > 0)
+      fail("bench: acknowledges still due before a case");
     drops = model.last_ack_drops;
   endtask
 
