@@ -1102,6 +1102,64 @@ module ulrx_tb;
     reset_rx_first_starts();
     if (restart_reports_after == 0)
       fail("bench: no ingress reset restarted a carrier with windows pending");
+    reset_rx_two_starts();
+  endtask
+
+  // Two starts of symbol of carrier 1, two samples apart, wait at the port through an ingress reset and are taken
+  // at its first two open edges. The writer holds them in the FIFO until the restarts are reported, so they can
+  // reach it on consecutive core_clk cycles, and the second restarts the stream. Group 0 (offset -512) reaches back
+  // before the stream's start in both symbols, and group 1 (offset 0) of the first is pending at the restart. The
+  // first start's group 0 has both causes, so it may carry kind 10 or 12. The trials release the reset at phases
+  // across an rx_clk cycle, because the synchronizers decide whether the two starts meet at the writer. Each
+  // trial's second group 1 waits for the next trial's reset, which drops it, and the last one is sent.
+  task automatic reset_rx_two_starts();
+    config_t cfg;
+    int c = 1;
+    int trials = 6;
+    int first_window;
+    int log_first;
+    int drops_before;
+    $display("PROGRESS: receiver resets with two starts of symbol of carrier %0d two samples apart at the port, %0d phases",
+             c, trials);
+    settle_timeouts();
+    default_config(cfg);
+    contiguous_map(cfg, 0, 53, 106, 106);
+    cfg.offsets[0] = -512;
+    cfg.steps[0] = rng.range(0, 65535);
+    cfg.steps[1] = rng.range(0, 65535);
+    amplitude[c] = 6000;
+    start_phase(c, 1.0, 0.0);
+    put_packet(c, 1, 1, 1, cfg, cursor[c]);
+    put_samples(c, 40);
+    commit();
+    wait_driver();
+    wait_acks(drops_before);
+    wait_core(300);
+
+    // Number the starts 1 to 2 x trials, so that every report names its own window
+    first_window = model.book.list.size();
+    log_first = report_log.size();
+    extra_carrier = c;
+    for (int t = 0; t < trials; t++) begin
+      extra_fates.push_back(1 << FATE_RESTART);
+      extra_fates.push_back(0);
+      start_phase(c, 1.0, 0.0);
+      put_symbol_beats(c, 2 * t + 1, 1);
+      put_symbol_beats(c, 2 * t + 2, (t == trials - 1) ? 1140 : 8);
+      commit();
+      @(posedge rx_clk);
+      #(0.35 * t);
+      $display("PROGRESS: receiver reset %0.2f ns after an rx_clk edge", 0.35 * t);
+      pulse_reset(0, 1, minimum_reset_ns);
+      check_ready_after_reset("receiver");
+      wait_driver();
+      wait_core(400);
+    end
+    next_symbol[c] = (2 * trials + 1) % 14;
+    progress_wait("two starts", 5000);
+    drain(30000);
+    extra_carrier = -1;
+    check_drops_once("two starts after a receiver reset", c, first_window, log_first, drops_before);
   endtask
 
   // Arm one symbol of carrier c whose windows all start at sample s0, at word first_mod8 of a segment, with
