@@ -2551,6 +2551,185 @@ module ulrx_tb;
     drain(40000);
     if (model.count_dropped[9] == 0)
       fail("bench: no window was overtaken");
+
+    queues_restart_behind_stall();
+    queues_slots_armed_again();
+  endtask
+
+  // Carriers whose four windows a symbol fill the lanes, the candidate and the queue head ahead of a case
+  function automatic void get_blockers(output int blockers[$]);
+    blockers.delete();
+    blockers.push_back(1);
+    if (lanes == 2)
+      blockers.push_back(3);
+  endfunction
+
+  // Configure the blockers with four groups at offset 0, so that each symbol releases its windows in one write
+  function automatic void put_blocker_packets(int blockers[$]);
+    config_t cfg;
+    foreach (blockers[i]) begin
+      int b = blockers[i];
+      default_config(cfg);
+      contiguous_map(cfg, 0, 26, 53, 80);
+      for (int g = 0; g < 4; g++)
+        cfg.steps[g] = rng.range(0, 65535);
+      amplitude[b] = 3000 + 2000 * i;
+      start_phase(b, 1.0, 0.0);
+      put_packet(b, 1, 1, 1, cfg, cursor[b]);
+    end
+  endfunction
+
+  // Stage one symbol of each blocker and carrier c's symbol up to the release of its window, placed a few rx_clk
+  // cycles after the blockers' releases, with the carriers sharing the port. Return the beats of c's symbol staged.
+  function automatic int put_release_behind(int c, int pre, int symbol, int offset, int blockers[$]);
+    real pace = blockers.size() + 1.25;
+    real base = real'(rx_cycle) + 8.0;
+    real latest = base;
+    int own_release;
+    foreach (blockers[i]) begin
+      int b = blockers[i];
+      int number = next_symbol[b];
+      int blocker_release = release_beat(b, 40, number, 0);
+      cursor[b] = base + i;
+      spacing[b] = pace;
+      put_samples(b, 40);
+      put_symbol_beats(b, number, blocker_release - 40 + 3);
+      next_symbol[b] = (number + 1) % 14;
+      if (base + i + pace * blocker_release > latest)
+        latest = base + i + pace * blocker_release;
+    end
+    own_release = release_beat(c, pre, symbol, offset);
+    cursor[c] = latest + 6.0 - pace * own_release;
+    spacing[c] = pace;
+    if (cursor[c] < base)
+      fail($sformatf("bench: carrier %0d's release cannot follow the blockers'", c));
+    put_samples(c, pre);
+    put_symbol_beats(c, symbol, own_release - pre + 3);
+    return own_release - pre + 3;
+  endfunction
+
+  // Carrier 0's window of symbol 1 (offset -512) is released just behind 4 x lanes windows of the blockers while
+  // bin_ready is low, so it waits in the release queue. The next start comes 2,220 samples later, a spacing
+  // restart that drops it with kind 12, and two more follow 2,192 apart before bin_ready rises. The restart's own
+  // window reaches back before it (kind 10), and the later windows must be sent. Carrier 0 pauses until the lanes
+  // have drained, so that no deadline passes meanwhile.
+  task automatic queues_restart_behind_stall();
+    int c = 0;
+    int blockers[$];
+    int staged;
+    int first_window;
+    int log_first;
+    int drops_before;
+    int armed;
+    config_t cfg;
+    $display("PROGRESS: queues, carrier %0d's window waits in the release queue across a spacing restart and two more starts",
+             c);
+    get_blockers(blockers);
+    settle_timeouts();
+    put_blocker_packets(blockers);
+    default_config(cfg);
+    cfg.offsets[0] = -512;
+    cfg.steps[0] = rng.range(0, 65535);
+    amplitude[c] = -1;
+    put_packet(c, 1, 1, 1, cfg, cursor[blockers[0]]);
+    commit();
+    wait_driver();
+    wait_acks(drops_before);
+
+    first_window = model.book.list.size();
+    log_first = report_log.size();
+    staged = put_release_behind(c, 200, 1, -512, blockers);
+    spacing[c] = 1.0;
+    put_samples(c, 1110 - staged);
+    put_symbol_beats(c, 2, 1096);
+    put_symbol_beats(c, 3, 1096);
+    put_symbol_beats(c, 4, 16);
+    next_symbol[c] = 5;
+    armed = 4 * blockers.size() + 4;
+    ready_low = 1;
+    commit();
+    while (model.book.list.size() - first_window < armed)
+      wait_core(16);
+    wait_driver();
+    wait_core(100);
+    ready_low = 0;
+    $display("PROGRESS: bin_ready high again at core cycle %0d, after the fourth start", core_cycle);
+
+    while (model.busy())
+      wait_core(64);
+    start_phase(c, 1.0, 0.0);
+    put_samples(c, 900);
+    commit();
+    progress_wait("restart behind a stall", 5000);
+    drain(40000);
+    check_drops_once("restart behind a stall", c, first_window, log_first, drops_before);
+  endtask
+
+  // Carrier 2's symbol 3 (groups 1 to 3) waits in the release queue behind the blockers while bin_ready is low,
+  // when a spacing restart 2,300 samples after it drops its windows. Two more spacing restarts follow with one
+  // plain start between, the last 298 samples after the one before, so that its start (symbol 5) arms the
+  // slots of symbol 3 again four symbols later. Its groups 0 and 2 reach back before it (kind 10), groups 1 and 3
+  // must be sent. Symbol 11 is symbol 4's n + 2 as well as a restart, so symbol 4's window may carry kind 11 or 12.
+  // Eight drops and two acknowledges wait while bin_ready is low, which keeps the drop share of 12 open.
+  task automatic queues_slots_armed_again();
+    int c = 2;
+    int blockers[$];
+    int staged;
+    int first_window;
+    int log_first;
+    int drops_before;
+    int armed;
+    config_t cfg;
+    $display("PROGRESS: queues, carrier %0d's slots armed again four symbols after its windows were left in the release queue",
+             c);
+    get_blockers(blockers);
+    settle_timeouts();
+    put_blocker_packets(blockers);
+    default_config(cfg);
+    contiguous_map(cfg, 0, 0, 36, 71);
+    for (int g = 0; g < 4; g++)
+      cfg.steps[g] = rng.range(0, 65535);
+    amplitude[c] = 12000;
+    put_packet(c, 1, 1, 1, cfg, cursor[blockers[0]]);
+    commit();
+    wait_driver();
+    wait_acks(drops_before);
+
+    first_window = model.book.list.size();
+    log_first = report_log.size();
+    extra_carrier = c;
+    extra_fates = '{0, 1 << FATE_EXPIRED, 0, 0, 0};
+    staged = put_release_behind(c, 16, 3, 0, blockers);
+    spacing[c] = 1.0;
+
+    // Group 1 alone from symbol 4 on
+    for (int r = 0; r < RBS; r++)
+      cfg.map[r] = 1;
+    put_samples(c, 1150 - staged);
+    put_packet(c, 0, 1, 0, cfg, cursor[c] - 0.5);
+    put_symbol_beats(c, 4, 1096);
+    put_symbol_beats(c, 10, 150);
+    put_symbol_beats(c, 11, 149);
+
+    // Four groups for symbol 5, groups 0 and 2 at -512
+    contiguous_map(cfg, 0, 26, 53, 80);
+    cfg.offsets[0] = -512;
+    cfg.offsets[2] = -512;
+    put_packet(c, 1, 1, 0, cfg, cursor[c] - 0.5);
+    put_symbol_beats(c, 5, 1140);
+    next_symbol[c] = 6;
+    armed = 4 * blockers.size() + 3 + 3 + 4;
+    ready_low = 1;
+    commit();
+    while (model.book.list.size() - first_window < armed)
+      wait_core(16);
+    wait_core(100);
+    ready_low = 0;
+    $display("PROGRESS: bin_ready high again at core cycle %0d, after symbol 5 armed", core_cycle);
+    progress_wait("slots armed again", 5000);
+    drain(40000);
+    extra_carrier = -1;
+    check_drops_once("slots armed again", c, first_window, log_first, drops_before);
   endtask
 
   // Read the drops field from the acknowledge of one header-only packet
@@ -2630,6 +2809,18 @@ module ulrx_tb;
       fail("bench: acknowledges still due before a case");
     drops = model.last_ack_drops;
   endtask
+
+  function automatic int prefix_of(int symbol);
+    return (symbol == 0) ? 176 : 144;
+  endfunction
+
+  // Index, counted from carrier c's present sample count, of the beat that releases a window of the start of
+  // symbol placed sos beats ahead
+  function automatic int release_beat(int c, int sos, int symbol, int offset);
+    longint s0 = model.counter[c] + 2 * sos + prefix_of(symbol) + offset;
+    longint last = (((s0 + POINTS - 1) >>> 6) <<< 6) + 63;
+    return int'((last - model.counter[c]) / 2);
+  endfunction
 
   // Egress stall at full load up to the bound of open packets. Every stream starts with windows that reach back
   // before it, so that the first start of symbol drops them all at once and their reports take the drop share
