@@ -1869,6 +1869,105 @@ module ulrx_tb;
     if (timed_parts)
       bist_timed_parts(idle_cycles);
     bist_end_starts(idle_ps);
+    bist_expiry_at_end(idle_ps);
+  endtask
+
+  // A memory test from idle while carriers 0 and 1 stream, timed so that carrier 0's symbol 12 is taken about
+  // 12 ns before test_bist_done rises and arms a few cycles before the restart that ends the test. Carrier 1's
+  // four windows and then carrier 0's symbol 10 (groups 1 and 2 at +511) are released during the test and wait
+  // in the release queue, because the test holds issue. Symbol 12 is symbol 10's n + 2, so those windows expire
+  // (kind 11) before the restart, which drops every other window with kind 12. Symbol 10's windows may carry
+  // either kind, because the two causes lie a few cycles apart. No deadline passes, because the stream stops at
+  // symbol 12's first beat.
+  task automatic bist_expiry_at_end(longint idle_ps);
+    config_t cfg;
+    int first_window;
+    int log_first;
+    int drops_before;
+    longint first_due;
+    longint last_due;
+    longint end_ps;
+    longint ahead_ps;
+    longint cycles;
+    $display("PROGRESS: memory test from idle ending just after carrier 0's symbol n + 2, with symbol n waiting in the release queue");
+    settle_timeouts();
+    default_config(cfg);
+    contiguous_map(cfg, 0, 0, 53, 106);
+    for (int g = 0; g < 4; g++) begin
+      cfg.offsets[g] = 511;
+      cfg.steps[g] = rng.range(0, 65535);
+    end
+    amplitude[0] = -1;
+    start_phase(0, 1.0, 0.0);
+    put_packet(0, 1, 1, 1, cfg, cursor[0]);
+    default_config(cfg);
+    contiguous_map(cfg, 0, 26, 53, 80);
+    for (int g = 0; g < 4; g++)
+      cfg.steps[g] = rng.range(0, 65535);
+    amplitude[1] = 2500;
+    start_phase(1, 1.0, 8.0);
+    put_packet(1, 1, 1, 1, cfg, cursor[1]);
+
+    // Give both carriers a beat now, so that neither times out before its beats resume late in the test
+    put_samples(0, 1);
+    put_samples(1, 1);
+    commit();
+    wait_driver();
+    wait_acks(drops_before);
+    if (model.busy()) begin
+      fail("bench: windows still in flight before a memory test from idle");
+      return;
+    end
+
+    // Start the test and count back from the predicted end. A beat due at cycle n is taken at the rx_clk edge
+    // that counts n + 1.
+    start_memory_test();
+    end_ps = bist_raise_ps + idle_ps;
+    last_due = rx_cycle + (end_ps - 12000 - rx_edge_now_ps) / rx_period_ps - 1;
+    first_due = last_due - 2 * (16 + 2 * 1096);
+    if (first_due < rx_cycle + 8) begin
+      fail("bench: the memory test is too short for carrier 0's three symbols");
+      return;
+    end
+
+    // Carrier 0 on even cycles, carrier 1 on odd ones, at half a beat a cycle each
+    first_window = model.book.list.size();
+    log_first = report_log.size();
+    extra_carrier = 0;
+    extra_fates = '{1 << FATE_RESTART, 0, 0};
+    cursor[0] = real'(first_due);
+    spacing[0] = 2.0;
+    put_samples(0, 16);
+    put_symbol_beats(0, 10, 1096);
+    put_symbol_beats(0, 11, 1096);
+    put_symbol_beats(0, 12, 1);
+    next_symbol[0] = 13;
+    cursor[1] = real'(first_due + 1);
+    spacing[1] = 2.0;
+    put_samples(1, 16);
+    put_symbol_beats(1, 7, 1140);
+    next_symbol[1] = 8;
+    timed_carrier = 0;
+    timed_accepts.delete();
+    commit();
+    finish_memory_test(cycles);
+    timed_carrier = -1;
+    if (done_rise_ps - end_ps > 2 || done_rise_ps - end_ps < -2)
+      fail($sformatf("bench: test_bist_done rose at %0d ps, %0d ps from the prediction", done_rise_ps,
+                     done_rise_ps - end_ps));
+    if (timed_accepts.size() != 16 + 2 * 1096 + 1) begin
+      fail($sformatf("bench: %0d beats of carrier 0 taken before the end of the test, not %0d", timed_accepts.size(),
+                     16 + 2 * 1096 + 1));
+      return;
+    end
+    ahead_ps = done_rise_ps - timed_accepts[timed_accepts.size() - 1];
+    $display("PROGRESS: carrier 0's symbol 12 taken %0d ps before test_bist_done rose", ahead_ps);
+    if (ahead_ps < split_old_ps || ahead_ps > 20000)
+      fail($sformatf("bench: carrier 0's symbol 12 taken %0d ps before the end, not in the old stream's last 20 ns",
+                     ahead_ps));
+    drain(30000);
+    extra_carrier = -1;
+    check_drops_once("expiry at the end of a memory test", 0, first_window, log_first, drops_before);
   endtask
 
   // Parts timed from the idle test's length
