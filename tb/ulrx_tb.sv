@@ -206,6 +206,11 @@ module ulrx_tb;
   int timed_carrier = -1;
   longint timed_accepts[$];
 
+  // Fates allowed beside the model's for the windows of one carrier's next starts of symbol, one mask per start,
+  // applied as the port takes it
+  int extra_carrier = -1;
+  int extra_fates[$];
+
   // First sample beat of each carrier after an ingress reset
   bit first_beats_watched = 0;
   bit first_beat_seen[8];
@@ -268,7 +273,15 @@ module ulrx_tb;
         else
           burst.push_back(beat);
       end else begin
+        int windows_before;
+        windows_before = model.book.list.size();
         model.accept(s_axis_tdata, s_axis_tuser, s_axis_tlast, core_cycle);
+        if (!s_axis_tuser[8] && s_axis_tuser[3] && s_axis_tuser[2:0] == extra_carrier && extra_fates.size() > 0) begin
+          int extra;
+          extra = extra_fates.pop_front();
+          for (int w = windows_before; w < model.book.list.size(); w++)
+            model.book.list[w].extra_allowed |= extra;
+        end
       end
       accepted_beats++;
       drive_holding = 0;
@@ -753,6 +766,21 @@ module ulrx_tb;
 
   real minimum_reset_ns = 32.0 * 2.0345;
 
+  // Let a carrier whose silence nears the timeout time out first, because a beat close to it is ambiguous
+  task automatic settle_timeouts();
+    bit near;
+    do begin
+      near = 0;
+      for (int c = 0; c < 4 * lanes; c++)
+        if ((model.active[c] && core_cycle - model.last_beat_time[c] > 65536 - 4000)
+            || (!model.active[c] && model.timeout_time[c] > 0
+                && core_cycle - model.timeout_time[c] < 2 * model.timeout_guard))
+          near = 1;
+      if (near)
+        wait_core(64);
+    end while (near);
+  endtask
+
   // Ingress ready after release: must rise within 16 rx_clk cycles
   task automatic check_ready_after_reset(string which);
     int cycles = 0;
@@ -1132,6 +1160,64 @@ module ulrx_tb;
     reset_rx_first_starts();
     if (restart_reports_after == 0)
       fail("bench: no ingress reset restarted a carrier with windows pending");
+    reset_rx_two_starts();
+  endtask
+
+  // Two starts of symbol of carrier 1, two samples apart, wait at the port through an ingress reset and are taken
+  // at its first two open edges. The writer holds them in the FIFO until the restarts are reported, so they can
+  // reach it on consecutive core_clk cycles, and the second restarts the stream. Group 0 (offset -512) reaches back
+  // before the stream's start in both symbols, and group 1 (offset 0) of the first is pending at the restart. The
+  // first start's group 0 has both causes, so it may carry kind 10 or 12. The trials release the reset at phases
+  // across an rx_clk cycle, because the synchronizers decide whether the two starts meet at the writer. Each
+  // trial's second group 1 waits for the next trial's reset, which drops it, and the last one is sent.
+  task automatic reset_rx_two_starts();
+    config_t cfg;
+    int c = 1;
+    int trials = 6;
+    int first_window;
+    int log_first;
+    int drops_before;
+    $display("PROGRESS: receiver resets with two starts of symbol of carrier %0d two samples apart at the port, %0d phases",
+             c, trials);
+    settle_timeouts();
+    default_config(cfg);
+    contiguous_map(cfg, 0, 53, 106, 106);
+    cfg.offsets[0] = -512;
+    cfg.steps[0] = rng.range(0, 65535);
+    cfg.steps[1] = rng.range(0, 65535);
+    amplitude[c] = 6000;
+    start_phase(c, 1.0, 0.0);
+    put_packet(c, 1, 1, 1, cfg, cursor[c]);
+    put_samples(c, 40);
+    commit();
+    wait_driver();
+    wait_acks(drops_before);
+    wait_core(300);
+
+    // Number the starts 1 to 2 x trials, so that every report names its own window
+    first_window = model.book.list.size();
+    log_first = report_log.size();
+    extra_carrier = c;
+    for (int t = 0; t < trials; t++) begin
+      extra_fates.push_back(1 << FATE_RESTART);
+      extra_fates.push_back(0);
+      start_phase(c, 1.0, 0.0);
+      put_symbol_beats(c, 2 * t + 1, 1);
+      put_symbol_beats(c, 2 * t + 2, (t == trials - 1) ? 1140 : 8);
+      commit();
+      @(posedge rx_clk);
+      #(0.35 * t);
+      $display("PROGRESS: receiver reset %0.2f ns after an rx_clk edge", 0.35 * t);
+      pulse_reset(0, 1, minimum_reset_ns);
+      check_ready_after_reset("receiver");
+      wait_driver();
+      wait_core(400);
+    end
+    next_symbol[c] = (2 * trials + 1) % 14;
+    progress_wait("two starts", 5000);
+    drain(30000);
+    extra_carrier = -1;
+    check_drops_once("two starts after a receiver reset", c, first_window, log_first, drops_before);
   endtask
 
   // Arm one symbol of carrier c whose windows all start at sample s0, at word first_mod8 of a segment, with
@@ -1390,20 +1476,7 @@ module ulrx_tb;
       while (model.acks.size() > 0)
         wait_core(16);
 
-      // Let a carrier whose silence nears the timeout time out first, because a beat close to it is ambiguous
-      begin
-        bit near;
-        do begin
-          near = 0;
-          for (int c = 0; c < carriers; c++)
-            if ((model.active[c] && core_cycle - model.last_beat_time[c] > 65536 - 4000)
-                || (!model.active[c] && model.timeout_time[c] > 0
-                    && core_cycle - model.timeout_time[c] < 2 * model.timeout_guard))
-              near = 1;
-          if (near)
-            wait_core(64);
-        end while (near);
-      end
+      settle_timeouts();
 
       // Start a symbol on every carrier, send the packet for the symbol after the reset and stop each carrier 32
       // samples into a segment. A beat lost in the FIFO then leaves its restart at the same boundary.
@@ -1855,6 +1928,7 @@ module ulrx_tb;
     if (timed_parts)
       bist_timed_parts(idle_cycles);
     bist_end_starts(idle_ps);
+    bist_expiry_at_end(idle_ps);
 
     // Clear the flags of the last test by a core reset
     $display("PROGRESS: core reset after a memory test, flags done %b fail %b id %0d", test_bist_done,
@@ -1864,6 +1938,104 @@ module ulrx_tb;
     pulse_reset(1, 0, minimum_reset_ns);
     check_ready_after_reset("core");
     wait_core(200);
+  endtask
+
+  // A memory test from idle while carriers 0 and 1 stream, timed so that carrier 0's symbol 12 is taken about
+  // 12 ns before test_bist_done rises and arms a few cycles before the restart that ends the test. Carrier 1's
+  // four windows and then carrier 0's symbol 10 (groups 1 and 2 at +511) are released during the test and wait
+  // in the release queue, because the test holds issue. Symbol 12 is symbol 10's n + 2, so those windows expire
+  // (kind 11) before the restart, which drops every other window with kind 12. Symbol 10's windows may carry
+  // either kind, because the two causes lie a few cycles apart. No deadline passes, because the stream stops at
+  // symbol 12's first beat.
+  task automatic bist_expiry_at_end(longint idle_ps);
+    config_t cfg;
+    int first_window;
+    int log_first;
+    int drops_before;
+    longint first_due;
+    longint last_due;
+    longint end_ps;
+    longint ahead_ps;
+    longint cycles;
+    $display("PROGRESS: memory test from idle ending just after carrier 0's symbol n + 2, with symbol n waiting in the release queue");
+    settle_timeouts();
+    default_config(cfg);
+    contiguous_map(cfg, 0, 0, 53, 106);
+    for (int g = 0; g < 4; g++) begin
+      cfg.offsets[g] = 511;
+      cfg.steps[g] = rng.range(0, 65535);
+    end
+    amplitude[0] = -1;
+    start_phase(0, 1.0, 0.0);
+    put_packet(0, 1, 1, 1, cfg, cursor[0]);
+    default_config(cfg);
+    contiguous_map(cfg, 0, 26, 53, 80);
+    for (int g = 0; g < 4; g++)
+      cfg.steps[g] = rng.range(0, 65535);
+    amplitude[1] = 2500;
+    start_phase(1, 1.0, 8.0);
+    put_packet(1, 1, 1, 1, cfg, cursor[1]);
+
+    // Give both carriers a beat now, so that neither times out before its beats resume late in the test
+    put_samples(0, 1);
+    put_samples(1, 1);
+    commit();
+    wait_driver();
+    wait_acks(drops_before);
+    if (model.busy()) begin
+      fail("bench: windows still in flight before a memory test from idle");
+      return;
+    end
+
+    // Start the test and count back from the predicted end. A beat due at cycle n is taken at the rx_clk edge
+    // that counts n + 1.
+    start_memory_test();
+    end_ps = bist_raise_ps + idle_ps;
+    last_due = rx_cycle + (end_ps - 12000 - rx_edge_now_ps) / rx_period_ps - 1;
+    first_due = last_due - 2 * (16 + 2 * 1096);
+    if (first_due < rx_cycle + 8) begin
+      fail("bench: the memory test is too short for carrier 0's three symbols");
+      return;
+    end
+
+    // Carrier 0 on even cycles, carrier 1 on odd ones, at half a beat a cycle each
+    first_window = model.book.list.size();
+    log_first = report_log.size();
+    extra_carrier = 0;
+    extra_fates = '{1 << FATE_RESTART, 0, 0};
+    cursor[0] = real'(first_due);
+    spacing[0] = 2.0;
+    put_samples(0, 16);
+    put_symbol_beats(0, 10, 1096);
+    put_symbol_beats(0, 11, 1096);
+    put_symbol_beats(0, 12, 1);
+    next_symbol[0] = 13;
+    cursor[1] = real'(first_due + 1);
+    spacing[1] = 2.0;
+    put_samples(1, 16);
+    put_symbol_beats(1, 7, 1140);
+    next_symbol[1] = 8;
+    timed_carrier = 0;
+    timed_accepts.delete();
+    commit();
+    finish_memory_test(cycles);
+    timed_carrier = -1;
+    if (done_rise_ps - end_ps > 2 || done_rise_ps - end_ps < -2)
+      fail($sformatf("bench: test_bist_done rose at %0d ps, %0d ps from the prediction", done_rise_ps,
+                     done_rise_ps - end_ps));
+    if (timed_accepts.size() != 16 + 2 * 1096 + 1) begin
+      fail($sformatf("bench: %0d beats of carrier 0 taken before the end of the test, not %0d", timed_accepts.size(),
+                     16 + 2 * 1096 + 1));
+      return;
+    end
+    ahead_ps = done_rise_ps - timed_accepts[timed_accepts.size() - 1];
+    $display("PROGRESS: carrier 0's symbol 12 taken %0d ps before test_bist_done rose", ahead_ps);
+    if (ahead_ps < split_old_ps || ahead_ps > 20000)
+      fail($sformatf("bench: carrier 0's symbol 12 taken %0d ps before the end, not in the old stream's last 20 ns",
+                     ahead_ps));
+    drain(30000);
+    extra_carrier = -1;
+    check_drops_once("expiry at the end of a memory test", 0, first_window, log_first, drops_before);
   endtask
 
   // Parts timed from the idle test's length
@@ -2382,6 +2554,50 @@ module ulrx_tb;
       if (late == 0)
         fail("bench: carrier 2 armed no window after its timeout");
     end
+
+    restart_starts_in_a_row();
+  endtask
+
+  // Six starts of symbol of carrier 1 on consecutive rx_clk cycles, four groups each, with the report queue empty
+  // and bin_ready high. Each start after the first is a spacing restart that drops the four windows of the one
+  // before with kind 12, so the restarts pile up records of one slot half after the other faster than they are
+  // reported. The windows of the first four starts meet their symbol n + 2 as well, so they may carry kind 11. The
+  // last start's windows must be sent.
+  task automatic restart_starts_in_a_row();
+    config_t cfg;
+    int c = 1;
+    int first_window;
+    int log_first;
+    int drops_before;
+    $display("PROGRESS: restarts, six starts of symbol of carrier %0d on consecutive rx_clk cycles", c);
+    settle_timeouts();
+    default_config(cfg);
+    contiguous_map(cfg, 0, 26, 53, 80);
+    for (int g = 0; g < 4; g++)
+      cfg.steps[g] = rng.range(0, 65535);
+    amplitude[c] = 4000;
+    start_phase(c, 1.0, 0.0);
+    put_packet(c, 1, 1, 1, cfg, cursor[c]);
+    put_samples(c, 60);
+    commit();
+    wait_driver();
+    wait_acks(drops_before);
+
+    // Number the starts 1 to 6, so that every report names its own window
+    first_window = model.book.list.size();
+    log_first = report_log.size();
+    extra_carrier = c;
+    extra_fates = '{1 << FATE_EXPIRED, 1 << FATE_EXPIRED, 1 << FATE_EXPIRED, 1 << FATE_EXPIRED, 0, 0};
+    start_phase(c, 1.0, 0.0);
+    for (int k = 1; k <= 6; k++)
+      put_symbol_beats(c, k, 1);
+    put_samples(c, 1140);
+    next_symbol[c] = 7;
+    commit();
+    progress_wait("starts in a row", 5000);
+    drain(30000);
+    extra_carrier = -1;
+    check_drops_once("starts in a row", c, first_window, log_first, drops_before);
   endtask
 
   // Queue positions and window slots
@@ -2502,6 +2718,185 @@ module ulrx_tb;
     drain(40000);
     if (model.count_dropped[9] == 0)
       fail("bench: no window was overtaken");
+
+    queues_restart_behind_stall();
+    queues_slots_armed_again();
+  endtask
+
+  // Carriers whose four windows a symbol fill the lanes, the candidate and the queue head ahead of a case
+  function automatic void get_blockers(output int blockers[$]);
+    blockers.delete();
+    blockers.push_back(1);
+    if (lanes == 2)
+      blockers.push_back(3);
+  endfunction
+
+  // Configure the blockers with four groups at offset 0, so that each symbol releases its windows in one write
+  function automatic void put_blocker_packets(int blockers[$]);
+    config_t cfg;
+    foreach (blockers[i]) begin
+      int b = blockers[i];
+      default_config(cfg);
+      contiguous_map(cfg, 0, 26, 53, 80);
+      for (int g = 0; g < 4; g++)
+        cfg.steps[g] = rng.range(0, 65535);
+      amplitude[b] = 3000 + 2000 * i;
+      start_phase(b, 1.0, 0.0);
+      put_packet(b, 1, 1, 1, cfg, cursor[b]);
+    end
+  endfunction
+
+  // Stage one symbol of each blocker and carrier c's symbol up to the release of its window, placed a few rx_clk
+  // cycles after the blockers' releases, with the carriers sharing the port. Return the beats of c's symbol staged.
+  function automatic int put_release_behind(int c, int pre, int symbol, int offset, int blockers[$]);
+    real pace = blockers.size() + 1.25;
+    real base = real'(rx_cycle) + 8.0;
+    real latest = base;
+    int own_release;
+    foreach (blockers[i]) begin
+      int b = blockers[i];
+      int number = next_symbol[b];
+      int blocker_release = release_beat(b, 40, number, 0);
+      cursor[b] = base + i;
+      spacing[b] = pace;
+      put_samples(b, 40);
+      put_symbol_beats(b, number, blocker_release - 40 + 3);
+      next_symbol[b] = (number + 1) % 14;
+      if (base + i + pace * blocker_release > latest)
+        latest = base + i + pace * blocker_release;
+    end
+    own_release = release_beat(c, pre, symbol, offset);
+    cursor[c] = latest + 6.0 - pace * own_release;
+    spacing[c] = pace;
+    if (cursor[c] < base)
+      fail($sformatf("bench: carrier %0d's release cannot follow the blockers'", c));
+    put_samples(c, pre);
+    put_symbol_beats(c, symbol, own_release - pre + 3);
+    return own_release - pre + 3;
+  endfunction
+
+  // Carrier 0's window of symbol 1 (offset -512) is released just behind 4 x lanes windows of the blockers while
+  // bin_ready is low, so it waits in the release queue. The next start comes 2,220 samples later, a spacing
+  // restart that drops it with kind 12, and two more follow 2,192 apart before bin_ready rises. The restart's own
+  // window reaches back before it (kind 10), and the later windows must be sent. Carrier 0 pauses until the lanes
+  // have drained, so that no deadline passes meanwhile.
+  task automatic queues_restart_behind_stall();
+    int c = 0;
+    int blockers[$];
+    int staged;
+    int first_window;
+    int log_first;
+    int drops_before;
+    int armed;
+    config_t cfg;
+    $display("PROGRESS: queues, carrier %0d's window waits in the release queue across a spacing restart and two more starts",
+             c);
+    get_blockers(blockers);
+    settle_timeouts();
+    put_blocker_packets(blockers);
+    default_config(cfg);
+    cfg.offsets[0] = -512;
+    cfg.steps[0] = rng.range(0, 65535);
+    amplitude[c] = -1;
+    put_packet(c, 1, 1, 1, cfg, cursor[blockers[0]]);
+    commit();
+    wait_driver();
+    wait_acks(drops_before);
+
+    first_window = model.book.list.size();
+    log_first = report_log.size();
+    staged = put_release_behind(c, 200, 1, -512, blockers);
+    spacing[c] = 1.0;
+    put_samples(c, 1110 - staged);
+    put_symbol_beats(c, 2, 1096);
+    put_symbol_beats(c, 3, 1096);
+    put_symbol_beats(c, 4, 16);
+    next_symbol[c] = 5;
+    armed = 4 * blockers.size() + 4;
+    ready_low = 1;
+    commit();
+    while (model.book.list.size() - first_window < armed)
+      wait_core(16);
+    wait_driver();
+    wait_core(100);
+    ready_low = 0;
+    $display("PROGRESS: bin_ready high again at core cycle %0d, after the fourth start", core_cycle);
+
+    while (model.busy())
+      wait_core(64);
+    start_phase(c, 1.0, 0.0);
+    put_samples(c, 900);
+    commit();
+    progress_wait("restart behind a stall", 5000);
+    drain(40000);
+    check_drops_once("restart behind a stall", c, first_window, log_first, drops_before);
+  endtask
+
+  // Carrier 2's symbol 3 (groups 1 to 3) waits in the release queue behind the blockers while bin_ready is low,
+  // when a spacing restart 2,300 samples after it drops its windows. Two more spacing restarts follow with one
+  // plain start between, the last 298 samples after the one before, so that its start (symbol 5) arms the
+  // slots of symbol 3 again four symbols later. Its groups 0 and 2 reach back before it (kind 10), groups 1 and 3
+  // must be sent. Symbol 11 is symbol 4's n + 2 as well as a restart, so symbol 4's window may carry kind 11 or 12.
+  // Eight drops and two acknowledges wait while bin_ready is low, which keeps the drop share of 12 open.
+  task automatic queues_slots_armed_again();
+    int c = 2;
+    int blockers[$];
+    int staged;
+    int first_window;
+    int log_first;
+    int drops_before;
+    int armed;
+    config_t cfg;
+    $display("PROGRESS: queues, carrier %0d's slots armed again four symbols after its windows were left in the release queue",
+             c);
+    get_blockers(blockers);
+    settle_timeouts();
+    put_blocker_packets(blockers);
+    default_config(cfg);
+    contiguous_map(cfg, 0, 0, 36, 71);
+    for (int g = 0; g < 4; g++)
+      cfg.steps[g] = rng.range(0, 65535);
+    amplitude[c] = 12000;
+    put_packet(c, 1, 1, 1, cfg, cursor[blockers[0]]);
+    commit();
+    wait_driver();
+    wait_acks(drops_before);
+
+    first_window = model.book.list.size();
+    log_first = report_log.size();
+    extra_carrier = c;
+    extra_fates = '{0, 1 << FATE_EXPIRED, 0, 0, 0};
+    staged = put_release_behind(c, 16, 3, 0, blockers);
+    spacing[c] = 1.0;
+
+    // Group 1 alone from symbol 4 on
+    for (int r = 0; r < RBS; r++)
+      cfg.map[r] = 1;
+    put_samples(c, 1150 - staged);
+    put_packet(c, 0, 1, 0, cfg, cursor[c] - 0.5);
+    put_symbol_beats(c, 4, 1096);
+    put_symbol_beats(c, 10, 150);
+    put_symbol_beats(c, 11, 149);
+
+    // Four groups for symbol 5, groups 0 and 2 at -512
+    contiguous_map(cfg, 0, 26, 53, 80);
+    cfg.offsets[0] = -512;
+    cfg.offsets[2] = -512;
+    put_packet(c, 1, 1, 0, cfg, cursor[c] - 0.5);
+    put_symbol_beats(c, 5, 1140);
+    next_symbol[c] = 6;
+    armed = 4 * blockers.size() + 3 + 3 + 4;
+    ready_low = 1;
+    commit();
+    while (model.book.list.size() - first_window < armed)
+      wait_core(16);
+    wait_core(100);
+    ready_low = 0;
+    $display("PROGRESS: bin_ready high again at core cycle %0d, after symbol 5 armed", core_cycle);
+    progress_wait("slots armed again", 5000);
+    drain(40000);
+    extra_carrier = -1;
+    check_drops_once("slots armed again", c, first_window, log_first, drops_before);
   endtask
 
   // Read the drops field from the acknowledge of one header-only packet
@@ -2520,6 +2915,79 @@ module ulrx_tb;
       fail("bench: no acknowledge came back to read the drops field");
     drops = model.last_ack_drops;
   endtask
+
+  // Check the windows armed from first_window on, once they have drained: each is sent whole or has exactly one drop
+  // report, no report names another window, and the drops field of a later acknowledge has grown by the windows
+  // dropped. The cases keep the drop share open, so no report may be lost.
+  task automatic check_drops_once(string label, int carrier, int first_window, int log_first, int drops_before);
+    int drops_after;
+    int counted;
+    int sent = 0;
+    int dropped = 0;
+    bit named[$];
+    read_drops(carrier, drops_after);
+    model.resolve(core_cycle, 0);
+    for (int r = log_first; r < report_log.size(); r++)
+      named.push_back(0);
+    for (int i = first_window; i < model.book.list.size(); i++) begin
+      window_record w = model.book.list[i];
+      string seen = (w.dut_fate == FATE_NONE) ? "nothing" : model.fate_name(w.dut_fate);
+      string kinds = "";
+      int reports = 0;
+      for (int r = log_first; r < report_log.size(); r++)
+        if (report_log[r].kind >= 8 && report_log[r].carrier == w.carrier && report_log[r].symbol == w.symbol
+            && report_log[r].group == w.group) begin
+          reports++;
+          named[r - log_first] = 1;
+          kinds = {kinds, $sformatf(" %0d", report_log[r].kind)};
+        end
+      $display("PROGRESS: %s: %s seen %s, %0d bin beats, %0d drop reports", label, w.name(), seen, w.beats_seen,
+               reports);
+      if (w.dut_fate == FATE_SENT && w.beats_seen == w.beats.size()) begin
+        sent++;
+        if (reports != 0)
+          fail($sformatf("%s: %s sent whole and also reported dropped (kind%s)", label, w.name(), kinds));
+      end else begin
+        dropped++;
+        if (reports == 0)
+          fail($sformatf("%s: %s not sent whole (seen %s) and never reported dropped", label, w.name(), seen));
+        else if (reports > 1)
+          fail($sformatf("%s: %s reported dropped %0d times (kinds%s), not once", label, w.name(), reports, kinds));
+      end
+    end
+    for (int r = log_first; r < report_log.size(); r++)
+      if (report_log[r].kind >= 8 && !named[r - log_first])
+        fail($sformatf("%s: drop report kind %0d for c%0d s%0d g%0d, which names no window of the case", label,
+                       report_log[r].kind, report_log[r].carrier, report_log[r].symbol, report_log[r].group));
+    counted = (drops_after - drops_before) & 16'hFFFF;
+    $display("PROGRESS: %s: %0d windows, %0d sent whole, %0d dropped, drops field %0d -> %0d", label,
+             model.book.list.size() - first_window, sent, dropped, drops_before, drops_after);
+    if (counted != dropped)
+      fail($sformatf("%s: drops field grew by %0d (%0d -> %0d), but %0d windows were dropped", label, counted,
+                     drops_before, drops_after, dropped));
+  endtask
+
+  // Wait until every acknowledge has left, and return the drops field of the last one
+  task automatic wait_acks(output int drops);
+    longint give_up = core_cycle + 20000;
+    while (model.acks.size() > 0 && core_cycle < give_up)
+      wait_core(16);
+    if (model.acks.size() > 0)
+      fail("bench: acknowledges still due before a case");
+    drops = model.last_ack_drops;
+  endtask
+
+  function automatic int prefix_of(int symbol);
+    return (symbol == 0) ? 176 : 144;
+  endfunction
+
+  // Index, counted from carrier c's present sample count, of the beat that releases a window of the start of
+  // symbol placed sos beats ahead
+  function automatic int release_beat(int c, int sos, int symbol, int offset);
+    longint s0 = model.counter[c] + 2 * sos + prefix_of(symbol) + offset;
+    longint last = (((s0 + POINTS - 1) >>> 6) <<< 6) + 63;
+    return int'((last - model.counter[c]) / 2);
+  endfunction
 
   // Egress stall at full load up to the bound of open packets. Every stream starts with windows that reach back
   // before it, so that the first start of symbol drops them all at once and their reports take the drop share
