@@ -201,6 +201,14 @@ module ulrx_tb;
   bit first_beat_start[8];
   longint first_beat_rx_cycle[8];
 
+  // Ingress beats taken in a core reset. The egress closes one core_clk cycle before the core and the ingress
+  // FIFO's read side enter reset, so a beat withdrawn from bin_valid marks the last cycle that may take one.
+  longint core_edge_ps = 0;
+  longint reset_fall_ps = 0;
+  longint egress_close_ps = -1;
+  longint last_reset_accept_ps = -1;
+  int late_accepts = 0;
+
   always @(posedge rx_clk) begin
     rx_cycle++;
     rx_edge_now_ps = now_ps();
@@ -236,6 +244,14 @@ module ulrx_tb;
     end
     if (s_axis_tvalid && s_axis_tready === 1'b1 && !s_axis_tuser[8] && s_axis_tuser[2:0] == timed_carrier)
       timed_accepts.push_back(rx_edge_now_ps);
+    if (s_axis_tvalid && s_axis_tready === 1'b1 && !core_rst_n) begin
+      last_reset_accept_ps = rx_edge_now_ps;
+      if (checks_on && egress_close_ps >= 0 && rx_edge_now_ps > egress_close_ps + core_period_ps) begin
+        late_accepts++;
+        fail($sformatf("s_axis_tready took a beat %0d ps after the core reset withdrew the egress beat, but the core and the ingress FIFO's read side enter reset %0d ps after it",
+                       rx_edge_now_ps - egress_close_ps, core_period_ps));
+      end
+    end
     if (s_axis_tvalid && s_axis_tready === 1'b1) begin
       if ((defer_samples || hold_burst || split_at_end) && !s_axis_tuser[8]) begin
         ingress_beat_t beat;
@@ -391,6 +407,7 @@ module ulrx_tb;
         withdrawn_taken_after++;
       withdrawn_data = held_data;
       withdrawn_tag = held_tag;
+      egress_close_ps = core_edge_ps;
       if (bin_data !== withdrawn_data || bin_tag !== withdrawn_tag)
         fail($sformatf("withdrawn beat changed when bin_valid fell: tag %h -> %h", withdrawn_tag, bin_tag));
     end
@@ -450,6 +467,9 @@ module ulrx_tb;
     bist_fail_id_previous = test_bist_fail_id;
 
     model.tick(core_cycle, ready_now);
+    if (core_rst_n)
+      egress_close_ps = -1;
+    core_edge_ps = now_ps();
 
     if (ready_low)
       bin_ready <= 0;
@@ -676,6 +696,7 @@ module ulrx_tb;
   task automatic pulse_reset(bit core, bit receiver, real low_ns);
     realtime fall = $realtime;
     reset_change_time = $realtime;
+    reset_fall_ps = now_ps();
     rx_open_edges = 0;
     core_open_edges = 0;
     if (core)
@@ -1002,6 +1023,50 @@ module ulrx_tb;
              withdrawn_beats, withdrawn_taken_after);
     if (withdrawn_taken_after == 0)
       fail("bench: no beat was withdrawn with bin_ready high after bin_valid fell");
+
+    reset_core_ingress_closed();
+  endtask
+
+  // Core reset alone while an acknowledge waits at the egress with bin_ready low and a sample beat is offered at
+  // every rx_clk edge, at several phases of the two clocks. The acknowledge is withdrawn when the egress closes,
+  // and s_axis_tready must take no beat once the core has entered reset one core_clk cycle later.
+  task automatic reset_core_ingress_closed();
+    config_t cfg;
+    int phases = 7;
+    default_config(cfg);
+    $display("PROGRESS: core reset with the egress held and a beat offered at every rx_clk edge, %0d phases", phases);
+    for (int it = 0; it < phases; it++) begin
+      real delay_ns = 0.29 * it;
+      int withdrawn_before = withdrawn_beats;
+      int late_before = late_accepts;
+      longint give_up;
+
+      // Hold an acknowledge, stream carrier 0
+      ready_low = 1;
+      start_phase(0, 1.0, 0.0);
+      put_packet(0, 0, 0, 0, cfg, cursor[0]);
+      cursor[0] += 1.0;
+      put_samples(0, 150);
+      commit();
+      give_up = core_cycle + 2000;
+      while ((bin_valid !== 1'b1 || drive_queue.size() > 100) && core_cycle < give_up)
+        wait_core(1);
+      if (bin_valid !== 1'b1)
+        fail("bench: no acknowledge waits at the egress before the core reset");
+      @(posedge rx_clk iff (s_axis_tvalid && s_axis_tready === 1'b1));
+      #(delay_ns);
+      last_reset_accept_ps = -1;
+      pulse_reset(1, 0, minimum_reset_ns);
+      $display("PROGRESS: core reset %0.2f ns after a transfer: acknowledge withdrawn %0d ps and last beat taken %0d ps after core_rst_n fell, %0d beats too late",
+               delay_ns, egress_close_ps - reset_fall_ps, last_reset_accept_ps - reset_fall_ps,
+               late_accepts - late_before);
+      if (withdrawn_beats == withdrawn_before)
+        fail("bench: the core reset withdrew no beat from the egress");
+      ready_low = 0;
+      check_ready_after_reset("core");
+      wait_driver();
+      wait_core(100);
+    end
   endtask
 
   // Receiver reset alone in mid-traffic, swept over the clock phases
