@@ -1688,6 +1688,155 @@ module ulrx_tb;
     commit();
     progress_wait("offsets", 10000);
     drain(60000);
+
+    offsets_deadline_race();
+  endtask
+
+  // Cycle of the next rx_clk edge, at least lead cycles ahead, at the given phase within the common period of the
+  // two clocks (709 rx_clk cycles at the default periods)
+  function automatic longint aligned_cycle(longint lead, int phase);
+    int a = rx_period_ps;
+    int b = core_period_ps;
+    longint period;
+    longint cycle;
+    while (b != 0) begin
+      int r = a % b;
+      a = b;
+      b = r;
+    end
+    period = core_period_ps / a;
+    cycle = rx_cycle + lead;
+    return cycle + (phase - cycle % period + 2 * period) % period;
+  endfunction
+
+  // Start a race trial from a core reset and stage carrier b's part in it. Every trial then meets one state at one
+  // phase of the two clocks, so only its delay d moves the race. Carrier b's symbol gives 2 x lanes windows, which
+  // end at sample 2,047, are released by its beat 1,023 and fill the lanes for about 4,100 core_clk cycles.
+  task automatic start_race_trial(input int b, input int phase, input int span, output longint t0);
+    config_t cfg;
+    pulse_reset(1, 0, minimum_reset_ns);
+    check_ready_after_reset("core");
+    t0 = aligned_cycle(60, phase);
+
+    // Place every window at the start of symbol
+    default_config(cfg);
+    for (int r = 0; r < RBS; r++)
+      cfg.map[r] = r * 2 * lanes / RBS;
+    for (int g = 0; g < 4; g++) begin
+      cfg.offsets[g] = -144;
+      cfg.steps[g] = rng.range(0, 65535);
+    end
+    amplitude[b] = 3000;
+    put_packet(b, 1, 1, 1, cfg, real'(t0 - 30));
+
+    // Spread the symbol over span cycles
+    cursor[b] = real'(t0);
+    spacing[b] = real'(span) / 1024.0;
+    put_symbol_beats(b, 1, 1024);
+  endtask
+
+  // Send the staged trial and wait for the fate of carrier c's window of symbol 1. It may be sent whole or dropped
+  // with a kind in allowed, whatever the model's timing variants say. A dropped window returns at once, and the
+  // next trial's reset cuts the windows left in the lanes.
+  task automatic finish_race_trial(input int c, input int allowed, output window_record w, output int errors);
+    int first = model.book.list.size();
+    int errors_before = model.errors + bench_errors;
+    longint give_up;
+    w = null;
+    commit();
+    while (w == null && (drive_queue.size() > 0 || drive_holding)) begin
+      @(posedge rx_clk);
+      for (int i = first; i < model.book.list.size(); i++)
+        if (model.book.list[i].carrier == c && model.book.list[i].symbol == 1)
+          w = model.book.list[i];
+    end
+    if (w == null) begin
+      fail($sformatf("bench: carrier %0d armed no window of symbol 1 in the race trial", c));
+      return;
+    end
+    w.extra_allowed |= allowed | (1 << FATE_SENT);
+    wait_driver();
+    give_up = core_cycle + 20000;
+    while ((w.dut_fate == FATE_NONE || (w.dut_fate == FATE_SENT && model.busy())) && core_cycle < give_up)
+      wait_core(16);
+    wait_core(50);
+    model.resolve(core_cycle, 0);
+    errors = model.errors + bench_errors - errors_before;
+  endtask
+
+  // Wait for the lanes to empty after the last race trial
+  task automatic finish_race();
+    longint give_up = core_cycle + 20000;
+    while (model.busy() && core_cycle < give_up)
+      wait_core(64);
+    wait_core(200);
+    model.resolve(core_cycle, 0);
+  endtask
+
+  // Windows issued in the cycle in which the writer overwrites their first word. Carrier 1 fills the lanes, and
+  // carrier 0's window of symbol 1 starts at sample 0 (offset -512) and waits in the queue until the writer nears
+  // word 512 of carrier 0. The beat that completes word 512 is held back d rx_clk cycles, one more in each trial.
+  // The window must be sent with its own samples or dropped with kind 8 or 9, and the sweep must see both.
+  task automatic offsets_deadline_race();
+    int a = 0;
+    int b = 1;
+    int first = 7;
+    int trials = 5;
+    int lead = 637;
+
+    // Put d = 8 on the write's own cycle. One rx_clk cycle moves the race by two or three core_clk cycles, so the
+    // phase decides which cycles the sweep meets.
+    int phase = 105;
+    int dropped = 0;
+    int sent = 0;
+    void'($value$plusargs("deadline_first=%d", first));
+    void'($value$plusargs("deadline_trials=%d", trials));
+    $display("PROGRESS: deadline race, carrier %0d behind %0d windows of carrier %0d, word 512 held back %0d to %0d rx_clk cycles",
+             a, 2 * lanes, b, first, first + trials - 1);
+    for (int t = 0; t < trials; t++) begin
+      config_t cfg;
+      int d = first + t;
+      longint t0;
+      window_record w;
+      int errors;
+      string seen;
+
+      // Interleave carrier 0 up to its beat lead, where carrier 1's windows are released. Carrier 0's window ends
+      // at sample 2,047, 1,023 - lead beats later.
+      start_race_trial(b, phase, 1024 + lead, t0);
+      default_config(cfg);
+      cfg.offsets[0] = -512;
+      cfg.steps[0] = rng.range(0, 65535);
+      amplitude[a] = -1;
+      put_packet(a, 1, 0, 1, cfg, real'(t0 - 40));
+      cursor[a] = real'(t0) + 0.5;
+      spacing[a] = real'(1024 + lead) / real'(lead);
+      put_samples(a, 184);
+      put_symbol_beats(a, 1, lead - 184);
+
+      // Stream carrier 0 alone, hold back word 512
+      cursor[a] = real'(t0 + 1024 + lead);
+      spacing[a] = 1.0;
+      put_samples(a, 2051 - lead);
+      cursor[a] += real'(d);
+      put_samples(a, 4);
+      finish_race_trial(a, (1 << FATE_DEADLINE) | (1 << FATE_OVERTAKEN), w, errors);
+      if (w == null)
+        return;
+
+      seen = (w.dut_fate == FATE_NONE) ? "nothing" : model.fate_name(w.dut_fate);
+      $display("PROGRESS: deadline race d = %0d: %s seen %s, %0d of %0d bin beats", d, w.name(), seen, w.beats_seen,
+               w.beats.size());
+      dropped += (w.dut_fate == FATE_DEADLINE || w.dut_fate == FATE_OVERTAKEN);
+      sent += (w.dut_fate == FATE_SENT);
+      if (w.dut_fate == FATE_SENT && errors > 0)
+        fail($sformatf("deadline race d = %0d: %s sent with %0d errors in its bins, so not with its own samples", d,
+                       w.name(), errors));
+    end
+    finish_race();
+    if (dropped == 0 || sent == 0)
+      fail($sformatf("bench: the deadline race dropped %0d and sent %0d windows, so d = %0d to %0d misses the boundary; centre it with +deadline_first",
+                     dropped, sent, first, first + trials - 1));
   endtask
 
   // Raise test_bist_start just after a core_clk edge
