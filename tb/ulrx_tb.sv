@@ -2648,6 +2648,83 @@ module ulrx_tb;
     drain(40000);
     if (model.count_dropped[9] == 0)
       fail("bench: no window was overtaken");
+
+    queues_expiry_race();
+  endtask
+
+  // Windows issued in the cycle in which their symbol n + 2 starts. Carrier 1 fills the lanes with windows released
+  // ahead of carrier 0's window of symbol 1, which then waits in the queue while carrier 0 streams on alone. A
+  // packet before symbol 3 gives group 0 a new map and step, and the start of symbol 3 is held back d rx_clk
+  // cycles, one more in each trial. The window must be sent with the map and step of symbol 1 or dropped with
+  // kind 11, and the sweep must see both.
+  task automatic queues_expiry_race();
+    int a = 0;
+    int b = 1;
+    int first = 7;
+    int trials = 5;
+    int lead = 778;
+
+    // Put d = 8 on the cycle after the start of symbol 3 reaches the scheduler. One rx_clk cycle moves the race by
+    // two or three core_clk cycles, so the phase decides which cycles the sweep meets.
+    int phase = 149;
+    int expired = 0;
+    int sent = 0;
+    void'($value$plusargs("expiry_first=%d", first));
+    void'($value$plusargs("expiry_trials=%d", trials));
+    $display("PROGRESS: expiry race, carrier %0d behind %0d windows of carrier %0d, start of symbol 3 held back %0d to %0d rx_clk cycles",
+             a, 2 * lanes, b, first, first + trials - 1);
+    for (int t = 0; t < trials; t++) begin
+      config_t cfg;
+      int d = first + t;
+      longint t0;
+      window_record w;
+      int errors;
+      string seen;
+
+      // Interleave carrier 0 up to its beat lead, where carrier 1's windows are released. Carrier 0's window
+      // (offset +511) ends at sample 2,702, 1,375 - lead beats later.
+      start_race_trial(b, phase, 1024 + lead, t0);
+      default_config(cfg);
+      cfg.offsets[0] = 511;
+      cfg.steps[0] = 21849;
+      amplitude[a] = -1;
+      put_packet(a, 1, 1, 1, cfg, real'(t0 - 40));
+      cursor[a] = real'(t0) + 0.5;
+      spacing[a] = real'(1024 + lead) / real'(lead);
+      put_symbol_beats(a, 1, lead);
+
+      // Stream carrier 0 alone through symbol 2
+      cursor[a] = real'(t0 + 1024 + lead);
+      spacing[a] = 1.0;
+      put_samples(a, 1096 - lead);
+      put_symbol_beats(a, 2, 600);
+
+      // Change map and step, hold back symbol 3
+      for (int r = 0; r < RBS; r++)
+        cfg.map[r] = (r < 40) ? 0 : 1;
+      cfg.steps[0] = 9310;
+      cfg.steps[1] = 777;
+      put_packet(a, 0, 1, 1, cfg, cursor[a]);
+      put_samples(a, 496);
+      cursor[a] += real'(d);
+      put_symbol_beats(a, 3, 4);
+      finish_race_trial(a, 1 << FATE_EXPIRED, w, errors);
+      if (w == null)
+        return;
+
+      seen = (w.dut_fate == FATE_NONE) ? "nothing" : model.fate_name(w.dut_fate);
+      $display("PROGRESS: expiry race d = %0d: %s seen %s, %0d of %0d bin beats", d, w.name(), seen, w.beats_seen,
+               w.beats.size());
+      expired += (w.dut_fate == FATE_EXPIRED);
+      sent += (w.dut_fate == FATE_SENT);
+      if (w.dut_fate == FATE_SENT && errors > 0)
+        fail($sformatf("expiry race d = %0d: %s sent with %0d errors in its bins, so not with the map and step of its own symbol",
+                       d, w.name(), errors));
+    end
+    finish_race();
+    if (expired == 0 || sent == 0)
+      fail($sformatf("bench: the expiry race expired %0d and sent %0d windows, so d = %0d to %0d misses the boundary; centre it with +expiry_first",
+                     expired, sent, first, first + trials - 1));
   endtask
 
   // Read the drops field from the acknowledge of one header-only packet
