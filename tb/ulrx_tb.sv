@@ -217,6 +217,14 @@ module ulrx_tb;
   bit first_beat_start[8];
   longint first_beat_rx_cycle[8];
 
+  // Ingress beats taken in a core reset. The egress closes one core_clk cycle before the core and the ingress
+  // FIFO's read side enter reset, so a beat withdrawn from bin_valid marks the last cycle that may take one.
+  longint core_edge_ps = 0;
+  longint reset_fall_ps = 0;
+  longint egress_close_ps = -1;
+  longint last_reset_accept_ps = -1;
+  int late_accepts = 0;
+
   always @(posedge rx_clk) begin
     rx_cycle++;
     rx_edge_now_ps = now_ps();
@@ -261,6 +269,14 @@ module ulrx_tb;
     end
     if (s_axis_tvalid && s_axis_tready === 1'b1 && !s_axis_tuser[8] && s_axis_tuser[2:0] == timed_carrier)
       timed_accepts.push_back(rx_edge_now_ps);
+    if (s_axis_tvalid && s_axis_tready === 1'b1 && !core_rst_n) begin
+      last_reset_accept_ps = rx_edge_now_ps;
+      if (checks_on && egress_close_ps >= 0 && rx_edge_now_ps > egress_close_ps + core_period_ps) begin
+        late_accepts++;
+        fail($sformatf("s_axis_tready took a beat %0d ps after the core reset withdrew the egress beat, but the core and the ingress FIFO's read side enter reset %0d ps after it",
+                       rx_edge_now_ps - egress_close_ps, core_period_ps));
+      end
+    end
     if (s_axis_tvalid && s_axis_tready === 1'b1) begin
       if ((defer_samples || hold_burst || split_at_end) && !s_axis_tuser[8]) begin
         ingress_beat_t beat;
@@ -439,6 +455,7 @@ module ulrx_tb;
         withdrawn_taken_after++;
       withdrawn_data = held_data;
       withdrawn_tag = held_tag;
+      egress_close_ps = core_edge_ps;
       if (bin_data !== withdrawn_data || bin_tag !== withdrawn_tag)
         fail($sformatf("withdrawn beat changed when bin_valid fell: tag %h -> %h", withdrawn_tag, bin_tag));
     end
@@ -504,6 +521,9 @@ module ulrx_tb;
     end
 
     model.tick(core_cycle, ready_now);
+    if (core_rst_n)
+      egress_close_ps = -1;
+    core_edge_ps = now_ps();
 
     if (ready_low)
       bin_ready <= 0;
@@ -730,6 +750,7 @@ module ulrx_tb;
   task automatic pulse_reset(bit core, bit receiver, real low_ns);
     realtime fall = $realtime;
     reset_change_time = $realtime;
+    reset_fall_ps = now_ps();
     rx_open_edges = 0;
     core_open_edges = 0;
     valid_late_edges = 0;
@@ -1088,6 +1109,50 @@ module ulrx_tb;
              withdrawn_beats, withdrawn_taken_after);
     if (withdrawn_taken_after == 0)
       fail("bench: no beat was withdrawn with bin_ready high after bin_valid fell");
+
+    reset_core_ingress_closed();
+  endtask
+
+  // Core reset alone while an acknowledge waits at the egress with bin_ready low and a sample beat is offered at
+  // every rx_clk edge, at several phases of the two clocks. The acknowledge is withdrawn when the egress closes,
+  // and s_axis_tready must take no beat once the core has entered reset one core_clk cycle later.
+  task automatic reset_core_ingress_closed();
+    config_t cfg;
+    int phases = 7;
+    default_config(cfg);
+    $display("PROGRESS: core reset with the egress held and a beat offered at every rx_clk edge, %0d phases", phases);
+    for (int it = 0; it < phases; it++) begin
+      real delay_ns = 0.29 * it;
+      int withdrawn_before = withdrawn_beats;
+      int late_before = late_accepts;
+      longint give_up;
+
+      // Hold an acknowledge, stream carrier 0
+      ready_low = 1;
+      start_phase(0, 1.0, 0.0);
+      put_packet(0, 0, 0, 0, cfg, cursor[0]);
+      cursor[0] += 1.0;
+      put_samples(0, 150);
+      commit();
+      give_up = core_cycle + 2000;
+      while ((bin_valid !== 1'b1 || drive_queue.size() > 100) && core_cycle < give_up)
+        wait_core(1);
+      if (bin_valid !== 1'b1)
+        fail("bench: no acknowledge waits at the egress before the core reset");
+      @(posedge rx_clk iff (s_axis_tvalid && s_axis_tready === 1'b1));
+      #(delay_ns);
+      last_reset_accept_ps = -1;
+      pulse_reset(1, 0, minimum_reset_ns);
+      $display("PROGRESS: core reset %0.2f ns after a transfer: acknowledge withdrawn %0d ps and last beat taken %0d ps after core_rst_n fell, %0d beats too late",
+               delay_ns, egress_close_ps - reset_fall_ps, last_reset_accept_ps - reset_fall_ps,
+               late_accepts - late_before);
+      if (withdrawn_beats == withdrawn_before)
+        fail("bench: the core reset withdrew no beat from the egress");
+      ready_low = 0;
+      check_ready_after_reset("core");
+      wait_driver();
+      wait_core(100);
+    end
   endtask
 
   // Receiver reset alone in mid-traffic, swept over the clock phases
@@ -1754,6 +1819,155 @@ module ulrx_tb;
     commit();
     progress_wait("offsets", 10000);
     drain(60000);
+
+    offsets_deadline_race();
+  endtask
+
+  // Cycle of the next rx_clk edge, at least lead cycles ahead, at the given phase within the common period of the
+  // two clocks (709 rx_clk cycles at the default periods)
+  function automatic longint aligned_cycle(longint lead, int phase);
+    int a = rx_period_ps;
+    int b = core_period_ps;
+    longint period;
+    longint cycle;
+    while (b != 0) begin
+      int r = a % b;
+      a = b;
+      b = r;
+    end
+    period = core_period_ps / a;
+    cycle = rx_cycle + lead;
+    return cycle + (phase - cycle % period + 2 * period) % period;
+  endfunction
+
+  // Start a race trial from a core reset and stage carrier b's part in it. Every trial then meets one state at one
+  // phase of the two clocks, so only its delay d moves the race. Carrier b's symbol gives 2 x lanes windows, which
+  // end at sample 2,047, are released by its beat 1,023 and fill the lanes for about 4,100 core_clk cycles.
+  task automatic start_race_trial(input int b, input int phase, input int span, output longint t0);
+    config_t cfg;
+    pulse_reset(1, 0, minimum_reset_ns);
+    check_ready_after_reset("core");
+    t0 = aligned_cycle(60, phase);
+
+    // Place every window at the start of symbol
+    default_config(cfg);
+    for (int r = 0; r < RBS; r++)
+      cfg.map[r] = r * 2 * lanes / RBS;
+    for (int g = 0; g < 4; g++) begin
+      cfg.offsets[g] = -144;
+      cfg.steps[g] = rng.range(0, 65535);
+    end
+    amplitude[b] = 3000;
+    put_packet(b, 1, 1, 1, cfg, real'(t0 - 30));
+
+    // Spread the symbol over span cycles
+    cursor[b] = real'(t0);
+    spacing[b] = real'(span) / 1024.0;
+    put_symbol_beats(b, 1, 1024);
+  endtask
+
+  // Send the staged trial and wait for the fate of carrier c's window of symbol 1. It may be sent whole or dropped
+  // with a kind in allowed, whatever the model's timing variants say. A dropped window returns at once, and the
+  // next trial's reset cuts the windows left in the lanes.
+  task automatic finish_race_trial(input int c, input int allowed, output window_record w, output int errors);
+    int first = model.book.list.size();
+    int errors_before = model.errors + bench_errors;
+    longint give_up;
+    w = null;
+    commit();
+    while (w == null && (drive_queue.size() > 0 || drive_holding)) begin
+      @(posedge rx_clk);
+      for (int i = first; i < model.book.list.size(); i++)
+        if (model.book.list[i].carrier == c && model.book.list[i].symbol == 1)
+          w = model.book.list[i];
+    end
+    if (w == null) begin
+      fail($sformatf("bench: carrier %0d armed no window of symbol 1 in the race trial", c));
+      return;
+    end
+    w.extra_allowed |= allowed | (1 << FATE_SENT);
+    wait_driver();
+    give_up = core_cycle + 20000;
+    while ((w.dut_fate == FATE_NONE || (w.dut_fate == FATE_SENT && model.busy())) && core_cycle < give_up)
+      wait_core(16);
+    wait_core(50);
+    model.resolve(core_cycle, 0);
+    errors = model.errors + bench_errors - errors_before;
+  endtask
+
+  // Wait for the lanes to empty after the last race trial
+  task automatic finish_race();
+    longint give_up = core_cycle + 20000;
+    while (model.busy() && core_cycle < give_up)
+      wait_core(64);
+    wait_core(200);
+    model.resolve(core_cycle, 0);
+  endtask
+
+  // Windows issued in the cycle in which the writer overwrites their first word. Carrier 1 fills the lanes, and
+  // carrier 0's window of symbol 1 starts at sample 0 (offset -512) and waits in the queue until the writer nears
+  // word 512 of carrier 0. The beat that completes word 512 is held back d rx_clk cycles, one more in each trial.
+  // The window must be sent with its own samples or dropped with kind 8 or 9, and the sweep must see both.
+  task automatic offsets_deadline_race();
+    int a = 0;
+    int b = 1;
+    int first = 7;
+    int trials = 5;
+    int lead = 637;
+
+    // Put d = 8 on the write's own cycle. One rx_clk cycle moves the race by two or three core_clk cycles, so the
+    // phase decides which cycles the sweep meets.
+    int phase = 105;
+    int dropped = 0;
+    int sent = 0;
+    void'($value$plusargs("deadline_first=%d", first));
+    void'($value$plusargs("deadline_trials=%d", trials));
+    $display("PROGRESS: deadline race, carrier %0d behind %0d windows of carrier %0d, word 512 held back %0d to %0d rx_clk cycles",
+             a, 2 * lanes, b, first, first + trials - 1);
+    for (int t = 0; t < trials; t++) begin
+      config_t cfg;
+      int d = first + t;
+      longint t0;
+      window_record w;
+      int errors;
+      string seen;
+
+      // Interleave carrier 0 up to its beat lead, where carrier 1's windows are released. Carrier 0's window ends
+      // at sample 2,047, 1,023 - lead beats later.
+      start_race_trial(b, phase, 1024 + lead, t0);
+      default_config(cfg);
+      cfg.offsets[0] = -512;
+      cfg.steps[0] = rng.range(0, 65535);
+      amplitude[a] = -1;
+      put_packet(a, 1, 0, 1, cfg, real'(t0 - 40));
+      cursor[a] = real'(t0) + 0.5;
+      spacing[a] = real'(1024 + lead) / real'(lead);
+      put_samples(a, 184);
+      put_symbol_beats(a, 1, lead - 184);
+
+      // Stream carrier 0 alone, hold back word 512
+      cursor[a] = real'(t0 + 1024 + lead);
+      spacing[a] = 1.0;
+      put_samples(a, 2051 - lead);
+      cursor[a] += real'(d);
+      put_samples(a, 4);
+      finish_race_trial(a, (1 << FATE_DEADLINE) | (1 << FATE_OVERTAKEN), w, errors);
+      if (w == null)
+        return;
+
+      seen = (w.dut_fate == FATE_NONE) ? "nothing" : model.fate_name(w.dut_fate);
+      $display("PROGRESS: deadline race d = %0d: %s seen %s, %0d of %0d bin beats", d, w.name(), seen, w.beats_seen,
+               w.beats.size());
+      dropped += (w.dut_fate == FATE_DEADLINE || w.dut_fate == FATE_OVERTAKEN);
+      sent += (w.dut_fate == FATE_SENT);
+      if (w.dut_fate == FATE_SENT && errors > 0)
+        fail($sformatf("deadline race d = %0d: %s sent with %0d errors in its bins, so not with its own samples", d,
+                       w.name(), errors));
+    end
+    finish_race();
+    if (dropped == 0 || sent == 0)
+      fail($sformatf("bench: the deadline race dropped %0d and sent %0d windows, so d = %0d to %0d misses the boundary; centre it with +deadline_first",
+                     dropped, sent, first, first + trials - 1));
   endtask
 
   // Raise test_bist_start just after a core_clk edge
@@ -2721,6 +2935,7 @@ module ulrx_tb;
 
     queues_restart_behind_stall();
     queues_slots_armed_again();
+    queues_expiry_race();
   endtask
 
   // Carriers whose four windows a symbol fill the lanes, the candidate and the queue head ahead of a case
@@ -2897,6 +3112,81 @@ module ulrx_tb;
     drain(40000);
     extra_carrier = -1;
     check_drops_once("slots armed again", c, first_window, log_first, drops_before);
+  endtask
+
+  // Windows issued in the cycle in which their symbol n + 2 starts. Carrier 1 fills the lanes with windows released
+  // ahead of carrier 0's window of symbol 1, which then waits in the queue while carrier 0 streams on alone. A
+  // packet before symbol 3 gives group 0 a new map and step, and the start of symbol 3 is held back d rx_clk
+  // cycles, one more in each trial. The window must be sent with the map and step of symbol 1 or dropped with
+  // kind 11, and the sweep must see both.
+  task automatic queues_expiry_race();
+    int a = 0;
+    int b = 1;
+    int first = 7;
+    int trials = 5;
+    int lead = 778;
+
+    // Put d = 8 on the cycle after the start of symbol 3 reaches the scheduler. One rx_clk cycle moves the race by
+    // two or three core_clk cycles, so the phase decides which cycles the sweep meets.
+    int phase = 149;
+    int expired = 0;
+    int sent = 0;
+    void'($value$plusargs("expiry_first=%d", first));
+    void'($value$plusargs("expiry_trials=%d", trials));
+    $display("PROGRESS: expiry race, carrier %0d behind %0d windows of carrier %0d, start of symbol 3 held back %0d to %0d rx_clk cycles",
+             a, 2 * lanes, b, first, first + trials - 1);
+    for (int t = 0; t < trials; t++) begin
+      config_t cfg;
+      int d = first + t;
+      longint t0;
+      window_record w;
+      int errors;
+      string seen;
+
+      // Interleave carrier 0 up to its beat lead, where carrier 1's windows are released. Carrier 0's window
+      // (offset +511) ends at sample 2,702, 1,375 - lead beats later.
+      start_race_trial(b, phase, 1024 + lead, t0);
+      default_config(cfg);
+      cfg.offsets[0] = 511;
+      cfg.steps[0] = 21849;
+      amplitude[a] = -1;
+      put_packet(a, 1, 1, 1, cfg, real'(t0 - 40));
+      cursor[a] = real'(t0) + 0.5;
+      spacing[a] = real'(1024 + lead) / real'(lead);
+      put_symbol_beats(a, 1, lead);
+
+      // Stream carrier 0 alone through symbol 2
+      cursor[a] = real'(t0 + 1024 + lead);
+      spacing[a] = 1.0;
+      put_samples(a, 1096 - lead);
+      put_symbol_beats(a, 2, 600);
+
+      // Change map and step, hold back symbol 3
+      for (int r = 0; r < RBS; r++)
+        cfg.map[r] = (r < 40) ? 0 : 1;
+      cfg.steps[0] = 9310;
+      cfg.steps[1] = 777;
+      put_packet(a, 0, 1, 1, cfg, cursor[a]);
+      put_samples(a, 496);
+      cursor[a] += real'(d);
+      put_symbol_beats(a, 3, 4);
+      finish_race_trial(a, 1 << FATE_EXPIRED, w, errors);
+      if (w == null)
+        return;
+
+      seen = (w.dut_fate == FATE_NONE) ? "nothing" : model.fate_name(w.dut_fate);
+      $display("PROGRESS: expiry race d = %0d: %s seen %s, %0d of %0d bin beats", d, w.name(), seen, w.beats_seen,
+               w.beats.size());
+      expired += (w.dut_fate == FATE_EXPIRED);
+      sent += (w.dut_fate == FATE_SENT);
+      if (w.dut_fate == FATE_SENT && errors > 0)
+        fail($sformatf("expiry race d = %0d: %s sent with %0d errors in its bins, so not with the map and step of its own symbol",
+                       d, w.name(), errors));
+    end
+    finish_race();
+    if (expired == 0 || sent == 0)
+      fail($sformatf("bench: the expiry race expired %0d and sent %0d windows, so d = %0d to %0d misses the boundary; centre it with +expiry_first",
+                     expired, sent, first, first + trials - 1));
   endtask
 
   // Read the drops field from the acknowledge of one header-only packet
