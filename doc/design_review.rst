@@ -7,7 +7,11 @@ plan and rows 17 to 22 from a second reading of the fixed plan. Rows 23 to
 28 come from a reading of the two-lane plan of ``ulrx_dual`` (``LANES`` =
 2, carriers 0 to 7, 26 SRAMs) against the requirements alone, and rows 29
 to 33 from a reading of its changed floorplan (the lanes' delay lines beside
-the VSS bump rows, run r18), which found no serious fault. Every fix is
+the VSS bump rows, run r18), which found no serious fault. Rows 34 to 42
+come from a reading of the changed reset order and window drop rules
+(interface specification, sections "Resets" and "Windows") against the
+requirements, the interface specification and the specification alone,
+without the RTL. Every fix is
 part of the specification, the interface specification or the floorplan,
 clocking and power document. The runs named below are runs of the top-level
 testbench or of the layout flow. Rows 1 to 22 were found on the plan of the
@@ -30,9 +34,14 @@ their fix says how each build meets them.
      - serious
      - Every window uses its own symbol's configuration. The store keeps the
        pending set and the last two applied sets, offsets are bounded (row 4)
-       and the lane copies mask and step at issue.
+       and the lane copies mask and step at issue. The store writes symbol
+       n + 2's set in the cycle in which the writer reports its start, so
+       the candidate counts n + 2 as started from its first arming stage,
+       and a window still in its slot when n + 2 arms is dropped there.
      - offsets run (offsets at +511, a packet every symbol, late starts,
-       bins against the model)
+       bins against the model); queues run (expiry race: the start of
+       symbol n + 2 held back 7 to 11 ``rx_clk`` cycles, each window sent
+       with its own map and step or dropped with kind 11)
    * - 2
      - Two windows of one carrier issued to both lanes 16 samples apart
        want one bank in the same cycle, and the loser stalls all SDF stages.
@@ -66,8 +75,13 @@ their fix says how each build meets them.
      - serious
      - Each reset pin is synchronized into both domains. The FIFO is held in
        reset while either reset is asserted, its read side released last.
+       ``s_axis_tready`` is gated by the synchronizer's open register, and
+       the core domain and the FIFO's read side enter reset only once the
+       FIFO's write side has shut and that has crossed to ``core_clk``.
      - reset_core and reset_rx runs (each reset alone in mid-traffic, at its minimum length,
-       in each cycle of a pointer transfer, access right after release)
+       in each cycle of a pointer transfer, access right after release);
+       reset_core run (no beat taken after the egress closes, at seven
+       phases of the two clocks)
    * - 6
      - ``bin_ready`` low for about 175 cycles after a late issue lets the
        writer overwrite a word the lane has not read, and the window was
@@ -337,3 +351,85 @@ their fix says how each build meets them.
      - Row 24 now gives the fix and the runs. The drop at every cell and SRAM
        pin, those beside the keep-out included, is the sign-off figure.
      - static drop of runs r18, r20 and r24
+   * - 34
+     - ``rx_rst_n`` alone with the FIFO empty at pointer 6: the write side
+       clears its pointer one ``rx_clk`` cycle after the port closes, while
+       the read side may enter reset up to 3.55 ns after that, so it could
+       take the cleared pointer as new entries and pop old beats.
+     - serious as read from the plan
+     - No change in the design. The read side stops taking entries when
+       the write side's closing crosses to ``core_clk``, before the cleared
+       pointer can reach it. The interface specification now says so
+       (section "Resets").
+     - reset_rx run (ingress resets in mid-traffic, in each cycle of a
+       pointer transfer)
+   * - 35
+     - An ingress reset or another restart shortly before the end of a
+       memory test makes a start of symbol wait for its drop reports, so a
+       beat accepted before t_end - 5.0 ns reaches the writer after t_end
+       and counts in the new stream.
+     - serious
+     - The split table holds only without a restart or the end of an
+       ingress reset within 128 ``core_clk`` cycles before t_end, and the
+       interface specification says so (section "Memory test").
+     - bist run (end-of-test cases, none with a restart in the last 128
+       cycles)
+   * - 36
+     - A window judged in one cycle and issued in the next meets the
+       arming of its symbol n + 2, or a restart, in between, and is sent
+       with n + 2's map and step, or sent and also dropped.
+     - serious as read from the plan
+     - The specification now states that the candidate is judged, its mask
+       and step read and its issue decided in one cycle, that a restart
+       excludes it from that cycle, and that n + 2 counts as started from
+       its first arming stage.
+     - queues run (expiry race)
+   * - 37
+     - A write made in the cycle after the issue falls between the deadline
+       test and the overtaken test, and the window reads its first word
+       4,096 samples late.
+     - serious as read from the plan
+     - The deadline test also takes the word that the writer holds ready,
+       and the lane shows a new window to the overtaken test in the cycle
+       after it takes the issue, when the report of that write arrives. An
+       assertion in the lane checks the second point in every run.
+     - offsets run (deadline race: the beat that overwrites the first word
+       held back 7 to 11 ``rx_clk`` cycles), lane assertion in every bench
+       run
+   * - 38
+     - "Only starts closer than a few beats meet this wait" is false: after
+       every restart that dropped windows, the carrier's first start waits
+       for its reports, up to 64 cycles after a memory test.
+     - minor
+     - The sentence now gives the common case after a restart and the bound
+       of about 8C + 8 cycles.
+     - restart run (six starts in a row), reset_rx run
+   * - 39
+     - "The reports of kind 12 leave after the rise of test_bist_done" is
+       false for restarts during the test.
+     - minor
+     - The sentence is limited to the reports that the end of the test
+       causes.
+     - bist run
+   * - 40
+     - The split table's 3.4 ns and 5.6 ns figures count the writer's cycle
+       differently: a start accepted up to 6.3 ns before t_end can be cut
+       with kind 12, where the table allows kind 12 for a before-start
+       window only after t_end - 5.6 ns.
+     - minor
+     - Not changed in this round. The bench's end-of-test cases keep to the
+       figures as written and pass, and the README lists the point as open.
+     - bist run
+   * - 41
+     - The plan does not say which beats accepted in the last ``rx_clk``
+       cycles before an ingress reset still reach the core.
+     - minor
+     - Not changed in this round. Such beats are either taken or lost with
+       the FIFO, and the README lists the point as open.
+     - reset_rx run
+   * - 42
+     - 13.7 ns is short of five ``rx_clk`` and five ``core_clk`` periods
+       (13.72 ns).
+     - minor
+     - The bound reads 13.8 ns.
+     - reset_core run (the bound counted in edges)
