@@ -301,15 +301,21 @@ module window_scheduler #(
 
     // Purge queued windows that leave their slots in this cycle: every window of a restarted carrier,
     // and the old windows of a slot that its next symbol arms. Their records report them instead.
-    function automatic purged(input [CW-1:0] carrier, input parity);
-        purged = restart_hit[carrier] || (arm2_valid && arm2_carrier == carrier && arm_count[0] == parity);
-    endfunction
+    wire [2*CARRIERS-1:0] purge;
 
-    // Queue the released windows of one write as one entry {carrier, parity, groups}
+    genvar purge_slot;
+    generate
+        for (purge_slot = 0; purge_slot < 2 * CARRIERS; purge_slot = purge_slot + 1) begin : g_purge
+            assign purge[purge_slot] = restart_hit[purge_slot / 2] || (arm_hit[purge_slot / 2] && arm_count[0] == 1'(purge_slot % 2));
+        end
+    endgenerate
+
+    // Queue the released windows of one write as one entry {carrier, parity, groups}.
+    // An entry whose windows are purged in its own cycle is still written, with no group left.
+    wire push = |release_hit;
     wire push_parity = |release_hit[7:4];
     wire [3:0] push_groups = (push_parity ? release_hit[7:4] : release_hit[3:0])
-                           & {4{!purged(write_seen_carrier, push_parity)}};
-    wire push = |push_groups;
+                           & {4{!purge[{write_seen_carrier, push_parity}]}};
     wire [QW-1:0] push_entry = {write_seen_carrier, push_parity, push_groups};
 
     // Restart records: occupied windows of each carrier and their symbols, until reported.
@@ -388,7 +394,7 @@ module window_scheduler #(
     wire candidate_room = !candidate_valid || candidate_leave || candidate_restarting;
     wire head_empty = !head_valid || head_groups == 4'd0;
     wire head_load = head_empty && queue_count != 0;
-    wire head_purged = purged(head_carrier, head_parity);
+    wire head_purged = purge[{head_carrier, head_parity}];
 
     // Pick the head's lowest remaining group
     reg [1:0] head_pick;
@@ -414,7 +420,7 @@ module window_scheduler #(
             wire row_clk;
             reg [QW-1:0] entry;
             wire row_push = push && queue_write == PW'(row);
-            wire row_purge = purged(entry[QW-1 -: CW], entry[4]);
+            wire row_purge = purge[entry[QW-1:4]];
             clock_gate u_gate (
                 .clk(clk),
                 .enable(row_push || row_purge),
@@ -433,7 +439,7 @@ module window_scheduler #(
     endgenerate
 
     wire [QW-1:0] queue_head = queue[queue_read];
-    wire [3:0] queue_head_groups = queue_head[3:0] & {4{!purged(queue_head[QW-1 -: CW], queue_head[4])}};
+    wire [3:0] queue_head_groups = queue_head[3:0] & {4{!purge[queue_head[QW-1:4]]}};
 
     always @(posedge clk) begin
         if (!rst_n || flush) begin
@@ -862,8 +868,7 @@ module window_scheduler #(
             wire [7:0] left_0 = restart_windows[record_carrier][0] & ~(report_restart_record ? 8'd0 : taken);
             wire [7:0] left_1 = restart_windows[record_carrier][1] & ~(report_restart_record ? taken : 8'd0);
             wire [7:0] windows = {occupied(record_carrier, 1), occupied(record_carrier, 0)};
-            wire oldest_left = oldest ? |left_1 : |left_0;
-            wire other_left = oldest ? |left_0 : |left_1;
+            wire other_busy = |restart_windows[record_carrier][!oldest];
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -873,8 +878,9 @@ module window_scheduler #(
                 end else begin
                     restart_windows[record_carrier][0] <= left_0 | ((here && !target) ? windows : 8'd0);
                     restart_windows[record_carrier][1] <= left_1 | ((here && target) ? windows : 8'd0);
-                    // Let the other record become the oldest once the oldest is reported
-                    if (!oldest_left && (other_left || (here && oldest_busy))) begin
+                    // Let the other record become the oldest once the oldest is empty.
+                    // A restart in that cycle takes the empty one, which then is the newer.
+                    if (!oldest_busy && other_busy) begin
                         restart_oldest[record_carrier] <= !oldest;
                     end
                 end
