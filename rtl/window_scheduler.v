@@ -311,12 +311,26 @@ module window_scheduler #(
     endgenerate
 
     // Queue the released windows of one write as one entry {carrier, parity, groups}.
-    // An entry whose windows are purged in its own cycle is still written, with no group left.
-    wire push = |release_hit;
+    // The entry is registered before it is written to the queue, because the release logic and the
+    // queue's 8C rows do not fit in one cycle. Windows purged in either cycle lose their groups, and
+    // an entry with no group left is still written.
     wire push_parity = |release_hit[7:4];
     wire [3:0] push_groups = (push_parity ? release_hit[7:4] : release_hit[3:0])
                            & {4{!purge[{write_seen_carrier, push_parity}]}};
-    wire [QW-1:0] push_entry = {write_seen_carrier, push_parity, push_groups};
+    wire flush = restart_valid && restart_all;
+    reg push;
+    reg [QW-1:0] push_held;
+
+    always @(posedge clk) begin
+        if (!rst_n || flush) begin
+            push <= 1'b0;
+        end else begin
+            push <= |release_hit;
+        end
+        push_held <= {write_seen_carrier, push_parity, push_groups};
+    end
+
+    wire [QW-1:0] push_entry = {push_held[QW-1:4], push_held[3:0] & {4{!purge[push_held[QW-1:4]]}}};
 
     // Restart records: occupied windows of each carrier and their symbols, until reported.
     // Each carrier has two, so that a restart while the other is still reported keeps its own windows.
@@ -389,7 +403,6 @@ module window_scheduler #(
     reg head_parity;
     reg [3:0] head_groups;
 
-    wire flush = restart_valid && restart_all;
     wire candidate_restarting = restart_hit[candidate_carrier];
     wire candidate_room = !candidate_valid || candidate_leave || candidate_restarting;
     wire head_empty = !head_valid || head_groups == 4'd0;
