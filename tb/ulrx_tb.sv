@@ -2936,6 +2936,7 @@ module ulrx_tb;
     queues_restart_behind_stall();
     queues_slots_armed_again();
     queues_expiry_race();
+    queues_backlog_across_arming();
   endtask
 
   // Carriers whose four windows a symbol fill the lanes, the candidate and the queue head ahead of a case
@@ -3187,6 +3188,166 @@ module ulrx_tb;
     if (expired == 0 || sent == 0)
       fail($sformatf("bench: the expiry race expired %0d and sent %0d windows, so d = %0d to %0d misses the boundary; centre it with +expiry_first",
                      expired, sent, first, first + trials - 1));
+  endtask
+
+  // Carriers 4 x lanes - 2 and 0 reach symbol n + 2 while bin_ready is low and their symbols n and n + 1 still wait
+  // in the release queue, behind one symbol of every other carrier and two of the last. Each group has its own
+  // offset, so every window takes a queue entry of its own. Symbol n (+192 to +384) is released after n + 1 starts
+  // and must be dropped with kind 11 under its own symbol number. Symbol n + 1 (-512 to -320) is released before
+  // n + 2 starts and must be sent whole once bin_ready rises. Carrier 0's symbol n has groups 0 and 1 only and
+  // arms n + 2 after the other's reports have left, so its group 1 is the last expired drop to report. The other
+  // carriers restart as bin_ready rises, the two restart once their windows have left, and the windows of every
+  // restart start reach back before it (kind 10).
+  task automatic queues_backlog_across_arming();
+    int keys[2];
+    int fillers[$];
+    int last;
+    int first_symbol[8] = '{1, 4, 7, 10, 2, 5, 8, 11};
+    int first_window;
+    int log_first;
+    int drops_before;
+    int beats;
+    int tail;
+    real base;
+    longint give_up;
+    config_t cfg;
+    keys[0] = 4 * lanes - 2;
+    keys[1] = 0;
+    for (int c = 1; c < 4 * lanes; c++)
+      if (c != keys[0])
+        fillers.push_back(c);
+    last = fillers[fillers.size() - 1];
+    $display("PROGRESS: queues, carriers %0d and %0d reach symbol n + 2 with n and n + 1 waiting behind %0d windows of the other carriers",
+             keys[0], keys[1], 4 * fillers.size() + 4);
+
+    // Start from a core reset, so that the case meets the queue in one state whatever ran before
+    pulse_reset(1, 0, minimum_reset_ns);
+    check_ready_after_reset("core");
+
+    // Number each carrier's symbols apart from the others', so that a report can match only its own window
+    for (int c = 0; c < 4 * lanes; c++) begin
+      next_symbol[c] = first_symbol[c];
+      amplitude[c] = (c % 2 == 0) ? -1 : 4000;
+    end
+
+    // Configure four groups, each at its own offset. The last filler's first symbol and the keys' symbol n lie
+    // late enough that none of their windows passes its deadline.
+    default_config(cfg);
+    for (int c = 0; c < 4 * lanes; c++) begin
+      for (int g = 0; g < 4; g++) begin
+        cfg.offsets[g] = (c == last) ? 319 + 64 * g : (c == keys[0] || c == keys[1]) ? 192 + 64 * g : -512 + 64 * g;
+        cfg.steps[g] = rng.range(0, 65535);
+      end
+      if (c == 0)
+        contiguous_map(cfg, 0, 53, 106, 106);
+      else
+        contiguous_map(cfg, 0, 26, 53, 80);
+      start_phase(c, 1.0, 0.0);
+      put_packet(c, 1, 1, 1, cfg, cursor[c]);
+    end
+    commit();
+    wait_driver();
+    wait_acks(drops_before);
+
+    first_window = model.book.list.size();
+    log_first = report_log.size();
+    ready_low = 1;
+
+    // Stream the fillers up to their last release, with their windows starting at sample 0
+    base = real'(rx_cycle) + 8.0;
+    beats = release_beat(fillers[0], 184, next_symbol[fillers[0]], -320) + 1;
+    foreach (fillers[i]) begin
+      int f = fillers[i];
+      cursor[f] = base + i;
+      spacing[f] = fillers.size();
+      if (f == last)
+        continue;
+      put_samples(f, 184);
+      put_symbol_beats(f, next_symbol[f], beats - 184);
+      next_symbol[f]++;
+    end
+
+    // Give the last filler a second symbol at -512 to -320, which it shares with the keys' first once the others end
+    tail = release_beat(last, 1096, next_symbol[last] + 1, -320) + 1 - beats;
+    put_symbol_beats(last, next_symbol[last], 1096);
+    for (int g = 0; g < 4; g++)
+      cfg.offsets[g] = -512 + 64 * g;
+    put_packet(last, 1, 0, 0, cfg, cursor[last] - 0.5);
+    put_symbol_beats(last, next_symbol[last] + 1, beats - 1096);
+    spacing[last] = 3.0;
+    put_samples(last, tail);
+    next_symbol[last] += 2;
+
+    // Stream the keys through symbol n + 1
+    base += fillers.size() * beats;
+    contiguous_map(cfg, 0, 26, 53, 80);
+    foreach (keys[i]) begin
+      int k = keys[i];
+      cursor[k] = base + 1.0 + i;
+      spacing[k] = 3.0;
+      put_symbol_beats(k, next_symbol[k], tail);
+      spacing[k] = 2.0;
+      put_samples(k, 1096 - tail);
+      put_packet(k, 1, k == 0, 0, cfg, cursor[k] - 0.5);
+      put_symbol_beats(k, next_symbol[k] + 1, 1096);
+    end
+    commit();
+    wait_driver();
+
+    // Start symbol n + 2 of carrier 0 only once the other key's expired drops have left the scheduler
+    foreach (keys[i]) begin
+      stage.push_back(sample_beat(keys[i], 1, next_symbol[keys[i]] + 2, real'(rx_cycle)));
+      next_symbol[keys[i]] += 3;
+      commit();
+      wait_driver();
+      wait_core(100);
+    end
+
+    // Restart the fillers as bin_ready rises, while the lanes still hold their first windows
+    ready_low = 0;
+    $display("PROGRESS: bin_ready high again at core cycle %0d, after symbol n + 2 of carriers %0d and %0d armed",
+             core_cycle, keys[0], keys[1]);
+    foreach (fillers[i]) begin
+      stage.push_back(sample_beat(fillers[i], 1, next_symbol[fillers[i]], real'(rx_cycle) + 2.0 + i));
+      next_symbol[fillers[i]]++;
+    end
+    commit();
+    give_up = core_cycle + 30000;
+    while (model.busy() && core_cycle < give_up)
+      wait_core(64);
+    if (model.busy())
+      fail("bench: windows of symbol n + 1 still in flight 30,000 cycles after bin_ready rose");
+
+    // Restart the keys, whose starts of symbol must be taken once their drops are reported
+    foreach (keys[i]) begin
+      stage.push_back(sample_beat(keys[i], 1, next_symbol[keys[i]], real'(rx_cycle) + 2.0 + i));
+      next_symbol[keys[i]]++;
+    end
+    commit();
+    give_up = core_cycle + 2000;
+    while ((drive_queue.size() > 0 || drive_holding) && core_cycle < give_up)
+      wait_core(16);
+    if (drive_queue.size() > 0 || drive_holding) begin
+      fail($sformatf("start of symbol of carrier %0d not taken within 2,000 cycles", drive_current.user[2:0]));
+      return;
+    end
+    drain(20000);
+    check_drops_once("backlog across arming", keys[1], first_window, log_first, drops_before);
+
+    // Check that each key's symbol n expired and its symbol n + 1 was sent whole
+    for (int i = first_window; i < model.book.list.size(); i++) begin
+      window_record w = model.book.list[i];
+      string seen = (w.dut_fate == FATE_NONE) ? "nothing" : model.fate_name(w.dut_fate);
+      foreach (keys[j]) begin
+        if (w.carrier != keys[j])
+          continue;
+        if (w.symbol == first_symbol[keys[j]] && w.dut_fate != FATE_EXPIRED)
+          fail($sformatf("backlog across arming: %s seen %s, expected dropped 11 (expired)", w.name(), seen));
+        if (w.symbol == first_symbol[keys[j]] + 1 && (w.dut_fate != FATE_SENT || w.beats_seen != w.beats.size()))
+          fail($sformatf("backlog across arming: %s seen %s with %0d of %0d bin beats, expected sent whole", w.name(),
+                         seen, w.beats_seen, w.beats.size()));
+      end
+    end
   endtask
 
   // Read the drops field from the acknowledge of one header-only packet
