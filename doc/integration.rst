@@ -412,9 +412,12 @@ differ by up to 42 ps, and the difference was not analysed.
 synchronized inside into both clock domains, in assertion and in release. A
 reset must stay low for at least 32 ``rx_clk`` cycles (65.1 ns) with both
 clocks running. ``s_axis_tready`` is low from the fifth ``rx_clk`` edge after
-either pin falls. The core enters reset only after the ingress port has
-closed, so ``bin_valid`` falls up to 13.8 ns after ``core_rst_n`` (five
-``core_clk`` edges after the fifth ``rx_clk`` edge). After both pins are high, the first
+either pin falls. From commit ``268a246`` on, the core enters reset only
+after the ingress port has closed, so ``bin_valid`` falls up to 13.8 ns after
+``core_rst_n`` (five ``core_clk`` edges after the fifth ``rx_clk`` edge). In
+releases 2.0 and 2.1 the core's own synchronizer put it into reset after
+four ``core_clk`` edges, ahead of the ingress port's closing, which the
+interface specification no longer allows. After both pins are high, the first
 beat can be accepted and the first egress beat offered within 16 ``rx_clk``
 cycles. What a reset of one domain alone does is given in "Micrometer-ULRX
 interface", section "Resets". In functional operation ``test_mode`` and
