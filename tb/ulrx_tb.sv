@@ -3618,7 +3618,9 @@ module ulrx_tb;
                        times[k + 2] - times[k], times[k + 3] - times[k + 1]));
     end
 
-    test_idle_starts();
+    // Start group 3 in an odd and then in an even word
+    test_idle_starts(5, 511);
+    test_idle_starts(6, 503);
   endtask
 
   // Count the core_clk edges up to the time ps
@@ -3649,9 +3651,12 @@ module ulrx_tb;
   // after its first sample. The streaming lane reads one word in eight cycles from the two banks in turn, and
   // the 16 trials release group 3 in each of the 16 phases of those reads. A read of one of a window's first
   // two words wins over a streaming read, so the drain never stalls and the spacing holds in every trial.
-  task automatic test_idle_starts();
+  // A release follows the write of a segment's last word, always an odd word, and a streaming read of that
+  // bank delays the write by a cycle, so one release phase can be out of reach. The sweep is therefore run
+  // with group 3 in an odd and in an even word (late_offset 511 and 503), which puts its second word in
+  // either bank, and every alignment of the two lanes' reads is reached by one of the two sweeps.
+  task automatic test_idle_starts(int c, int late_offset);
     config_t cfg;
-    int c = 5;
     int trials = 16;
     int lead = 200;
     int sos_beat[$];
@@ -3671,7 +3676,7 @@ module ulrx_tb;
     bit [15:0] phases = '0;
     bit open;
 
-    $display("PROGRESS: idle starts, carrier %0d, %0d trials", c, trials);
+    $display("PROGRESS: idle starts, carrier %0d, group 3 at offset %0d, %0d trials", c, late_offset, trials);
     if (model.counter[c] != 0) begin
       fail($sformatf("bench: carrier %0d at sample %0d before the idle starts, not 0", c, model.counter[c]));
       return;
@@ -3687,7 +3692,7 @@ module ulrx_tb;
       if (k >= -636 && k <= 635)
         cfg.map[(k + 636) / 12] = 3;
     end
-    cfg.offsets = '{-512, -512, 0, 511};
+    cfg.offsets = '{-512, -512, 0, late_offset};
     for (int g = 0; g < 4; g++)
       cfg.steps[g] = rng.range(0, 65535);
 
@@ -3754,7 +3759,7 @@ module ulrx_tb;
     $display("PROGRESS: idle starts: %0d windows armed, %0d sent", model.count_windows - windows_before,
              model.count_sent - sent_before);
     if (model.count_windows - windows_before != 4 * trials || model.count_sent - sent_before != 4 * trials)
-      fail($sformatf("idle starts: %0d of %0d windows sent", model.count_sent - sent_before, 4 * trials));
+      fail($sformatf("carrier %0d idle starts: %0d of %0d windows sent", c, model.count_sent - sent_before, 4 * trials));
     if (timed_accepts.size() != beats) begin
       fail($sformatf("bench: %0d beats of carrier %0d accepted, not %0d", timed_accepts.size(), c, beats));
       return;
@@ -3775,18 +3780,18 @@ module ulrx_tb;
             previous[g] = final_log[i].previous;
             final_first = (g == 1) ? i + 1 : final_first;
           end
-      $display("PROGRESS: idle start %0d: group 3 released %0d cycles after groups 0 and 1 (phase %0d), their final beats %0d cycles apart",
-               k, late_at - pair_at, phase, finals[1] - finals[0]);
+      $display("PROGRESS: carrier %0d idle start %0d: group 3 released %0d cycles after groups 0 and 1 (phase %0d), their final beats %0d cycles apart",
+               c, k, late_at - pair_at, phase, finals[1] - finals[0]);
       if (finals[0] < 0 || finals[1] < 0)
-        fail($sformatf("idle start %0d: no final beat of group %0d", k, (finals[0] < 0) ? 0 : 1));
+        fail($sformatf("carrier %0d idle start %0d: no final beat of group %0d", c, k, (finals[0] < 0) ? 0 : 1));
       else if (finals[0] - previous[0] < 2 || previous[1] != finals[0])
-        fail($sformatf("bench: idle start %0d: final beats of groups 0 and 1 not alone at the egress", k));
+        fail($sformatf("bench: carrier %0d idle start %0d: final beats of groups 0 and 1 not alone at the egress", c, k));
       else if (finals[1] - finals[0] != 1)
-        fail($sformatf("idle start %0d: final beats of groups 0 and 1 %0d cycles apart, not 1, after the idle lane started group 3",
-                       k, finals[1] - finals[0]));
+        fail($sformatf("carrier %0d idle start %0d: final beats of groups 0 and 1 %0d cycles apart, not 1, after the idle lane started group 3",
+                       c, k, finals[1] - finals[0]));
     end
     if (phases != '1)
-      fail($sformatf("bench: idle starts missed phases %b of the streaming lane's reads", ~phases));
+      fail($sformatf("bench: carrier %0d idle starts missed phases %b of the streaming lane's reads", c, ~phases));
   endtask
 
   task automatic run_test(string name);
