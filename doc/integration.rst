@@ -17,9 +17,12 @@ Build          ``LANES``  Carriers  SRAMs  Instances    State
                                            carriers
 =============  =========  ========  =====  ===========  ========================
 ``ulrx_dual``  2          0 to 7    26     4            released as 2.0 (runs
-                                                        r24 and r26)
-``ulrx``       1          0 to 3    13     8            released as 1.0 and 2.0
-                                                        (runs r25 and r27)
+                                                        r24 and r26) and 2.1;
+                                                        new layout, run r36
+``ulrx``       1          0 to 3    13     8            released as 1.0, 2.0
+                                                        (runs r25 and r27) and
+                                                        2.1; new layout, runs
+                                                        r37 and r38
 =============  =========  ========  =====  ===========  ========================
 
 The figures of these notes come from two runs of ``SIGNOFF_ARGS=--record
@@ -32,6 +35,27 @@ run. Positions are in um from the die's lower-left corner.
 
 Sign-off state
 --------------
+
+The RTL after release 2.1 mends the scheduler's drop accounting, its issue
+races and the reset order (section "Clocks and resets" below and
+"Micrometer-ULRX interface", section "Resets"). Each build has a new layout
+of it, not yet released, and the outline, keep-out, bump map, ports, pin
+placement and budgets are those of release 2.0. Run r36 (``ulrx_dual``,
+commit ``e98fd69``) and runs r37 and r38 (``ulrx``, commits ``46ebce3`` and
+``e98fd69``) are ``SIGNOFF_ARGS=--record make signoff`` from clean
+checkouts. The figures that differ from release 2.0:
+
+=================================  ======================  ======================
+Figure                             ``ulrx_dual``, run r36  ``ulrx``, run r37
+=================================  ======================  ======================
+setup, ``func``, SS                +8.2 ps                 +9.1 ps
+hold, ``func`` and ``shift``, FF   +6.9 ps                 +6.7 ps
+static drop VDD / VSS              1.70 / 2.22 %           1.83 / 1.58 %
+power at SS, workload              249.3 mW                124.3 mW
+cells in the final layout          166,325                 79,609
+=================================  ======================  ======================
+
+The rest of these notes gives release 2.0's figures.
 
 Both builds are signed off at commit ``5b16e25`` and released there as 2.0,
 after the release runs r26 and r27 passed on the same layouts. In each run

@@ -16,19 +16,19 @@ ulrx,timed_endpoints,81182
 ulrx,wire_length_um,703598
 ulrx_dual,bench_missed_windows,0
 ulrx_dual,bench_window_cycles,2048
-ulrx_dual,cell_area_um2,25659.2
+ulrx_dual,cell_area_um2,26453.1
 ulrx_dual,core_area_um2,123311
 ulrx_dual,die_area_um2,124925
 ulrx_dual,excepted_endpoints,436
 ulrx_dual,exceptions,27
-ulrx_dual,hold_slack_ns,0.006992
+ulrx_dual,hold_slack_ns,0.00692
 ulrx_dual,max_delays_ns,0.709
 ulrx_dual,period_ns,0.709
-ulrx_dual,power_mw,247.334
-ulrx_dual,setup_slack_ns,0.003667
-ulrx_dual,synth_cells,128382
-ulrx_dual,timed_endpoints,148494
-ulrx_dual,wire_length_um,1.6618e+06
+ulrx_dual,power_mw,249.273
+ulrx_dual,setup_slack_ns,0.008202
+ulrx_dual,synth_cells,131635
+ulrx_dual,timed_endpoints,148758
+ulrx_dual,wire_length_um,1.73069e+06
 ulrx_dual_eco,bench_missed_windows,0
 ulrx_dual_eco,bench_window_cycles,2048
 ulrx_dual_eco,cell_area_um2,25661.8
