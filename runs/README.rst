@@ -8,7 +8,7 @@ violations at the end, or the deck's markers for a sign-off run. Area is that
 of cells and macros in um2 (at synthesis, with two lanes and with one, in
 run r01). Runs r14 to r16, r18 to r20, r24 and r26 are of the two-lane build
 ``ulrx_dual``, runs r19, r22, r23, r28 and r29 of both builds, runs r30 and r34 of ``ulrx_eco``, runs r31 and r33 of
-``ulrx_dual_eco`` and run r32 of both ECO levels (the row gives the build named), and the others of ``ulrx``. The sign-off figures of runs r19 and r23
+``ulrx_dual_eco``, run r32 of both ECO levels and run r35 of both builds (the row gives the build named), run r36 of ``ulrx_dual``, and the others of ``ulrx``. The sign-off figures of runs r19 and r23
 come from the slack (and clocks or power and ir) checks alone.
 
 =====  ========  ==========  ======  =====  ==================  ========  ===  ===============  =============================================
@@ -48,4 +48,8 @@ r31    2ac8b6c   sign-off    +3.5    0      +7.0, shift +7.0    n/a       0    7
 r32    e64363c   ECO         +4.9    0      +6.9, shift +6.9    n/a       0    n/a              ECO route with held wires (ulrx_dual; ulrx +10.6)
 r33    0f4cc80   release     +3.7    0      +6.7, shift +6.7    n/a       0    76,222           Release run of the two-lane ECO, ulrx_dual_eco (make signoff)
 r34    0f4cc80   release     +15.2   0      +7.3, shift +7.3    n/a       0    38,531           Release run of the one-lane ECO, ulrx_eco (make signoff)
+r35    268a246   final       +3.9    0      +6.9                n/a       0    n/a              Scheduler and reset mends: bench cases and trial layouts (ulrx_dual; ulrx +4.8)
+r36    e98fd69   sign-off    +8.2    0      +6.9, shift +6.9    n/a       0    77,013           Sign-off of ulrx_dual's new layout (make signoff)
+r37    46ebce3   sign-off    +9.1    0      +6.7, shift +6.7    n/a       0    38,642           Sign-off of ulrx's new layout (make signoff)
+r38    e98fd69   sign-off    +9.1    0      +6.7, shift +6.7    n/a       0    38,642           Sign-off of ulrx's new layout at run r36's commit (make signoff)
 =====  ========  ==========  ======  =====  ==================  ========  ===  ===============  =============================================

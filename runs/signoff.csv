@@ -1,19 +1,19 @@
 name,figure,value
 ulrx,bench_missed_windows,0
 ulrx,bench_window_cycles,2048
-ulrx,cell_area_um2,13250
+ulrx,cell_area_um2,13361.8
 ulrx,core_area_um2,66942.8
 ulrx,die_area_um2,68132.8
 ulrx,excepted_endpoints,436
 ulrx,exceptions,27
-ulrx,hold_slack_ns,0.007298
+ulrx,hold_slack_ns,0.006705
 ulrx,max_delays_ns,0.709
 ulrx,period_ns,0.709
-ulrx,power_mw,124.171
-ulrx,setup_slack_ns,0.015163
-ulrx,synth_cells,67143
-ulrx,timed_endpoints,81182
-ulrx,wire_length_um,703598
+ulrx,power_mw,124.345
+ulrx,setup_slack_ns,0.009091
+ulrx,synth_cells,68374
+ulrx,timed_endpoints,81330
+ulrx,wire_length_um,731040
 ulrx_dual,bench_missed_windows,0
 ulrx_dual,bench_window_cycles,2048
 ulrx_dual,cell_area_um2,26453.1
