@@ -163,9 +163,10 @@ Kind    Name             Cause
 8       deadline         not issued before its first word would be
                          overwritten (1,992 to 2,056 samples after its
                          release)
-9       overtaken        its lane was stalled by egress backpressure and the
-                         history writer reached a word that the lane had not
-                         read yet
+9       overtaken        the history writer reached a word that its lane had
+                         not read yet, after egress backpressure stalled the
+                         lane or between the window's issue and its first
+                         read
 10      before start     it reaches back before the sample at which its
                          carrier's stream last started
 11      expired          not issued before the start of the symbol after next
@@ -410,6 +411,12 @@ after t_end - 5.0 ns and before       old or new, both must be accepted. At
 t_end - 3.4 ns                        most one ``rx_clk`` edge falls here
 at or after t_end - 3.4 ns            new
 ====================================  ======================================
+
+After such a restart, a beat accepted from t_end - 46 ns (``ulrx``) or
+t_end - 69 ns (``ulrx_dual``) on may fall in either stream. The bound adds
+the longest wait of a held start of symbol (8C + 8 ``core_clk`` cycles) and
+the drain of the 17 beats that the FIFO and its output register then hold to
+the 5.0 ns of the table.
 
 A window of the old stream is either sent whole with its own samples
 before ``test_bist_done`` rises, or dropped and counted in ``drops``. None
