@@ -261,7 +261,9 @@ module history_writer #(
     reg [CARRIERS-1:0] last_start_valid;
     wire [18:0] start_distance = s1_count - last_start[s1_carrier];
     wire spacing_ok = start_distance == 19'd1096 || start_distance == 19'd1112;
-    wire symbol_step = s1_move && s1_first;
+    // Judge a start in its first cycle in stage 1, the cycle in which it is reported, so that its restart
+    // reaches the scheduler in the start's first arming stage however long stage 1 then holds the beat
+    wire symbol_step = symbol_valid;
     wire spacing_restart = symbol_step && last_start_valid[s1_carrier] && !spacing_ok;
 
     // Time out carriers whose beats stop; bit 16 set means stopped
