@@ -371,9 +371,13 @@ their fix says how each build meets them.
      - serious
      - The split table holds only without a restart or the end of an
        ingress reset within 128 ``core_clk`` cycles before t_end, and the
-       interface specification says so (section "Memory test").
+       interface specification says so (section "Memory test"). After such
+       a restart it gives a wider bound, from t_end - 46 ns (``ulrx``) or
+       t_end - 69 ns (``ulrx_dual``), derived from the longest wait of a
+       held start and the FIFO's drain.
      - bist run (end-of-test cases, none with a restart in the last 128
-       cycles)
+       cycles). The wider bound is derived, and no run places a restart
+       there.
    * - 36
      - A window judged in one cycle and issued in the next meets the
        arming of its symbol n + 2, or a restart, in between, and is sent
