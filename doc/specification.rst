@@ -568,7 +568,11 @@ Ingress FIFO to core
     ``segment_carrier[2:0]``, ``segment_index[13:0]``,
     ``segment_exponent[3:0]`` when a segment completes. ``restart_valid``,
     ``restart_carrier[2:0]``, ``restart_sample[19:0]`` when a stream
-    restarts, with ``restart_all`` for a restart of every carrier.
+    restarts, with ``restart_all`` for a restart of every carrier. A start
+    of symbol off the spacing is judged in the cycle of its ``symbol_valid``,
+    and its restart follows one cycle later, while the symbol is in the
+    first arming stage, even when stage 1 then holds the beat for its bank.
+    The symbol therefore arms in the new stream.
 
 ``config_store`` to ``window_scheduler``
     at ``symbol_valid``, one cycle later: ``applied_offsets[39:0]`` (four
