@@ -6,6 +6,65 @@ load_design $build/2_floorplan.odb
 run_hook place
 set_placement_padding -global -left $place_pad -right $place_pad
 
+# Hold the writer's word register at the middle of the bank pins
+# Each word bit drives the write data pin of every history bank. With the
+# banks in two rows the placer was free to pull the register towards one row,
+# and a layout with it beside bank c0_p0 started placement 201 ps short at the
+# far bank of the other row. A region at the centre of the banks' pin edges
+# keeps every bank within half the spread of the rows.
+if {[lsearch -exact $word_region_levels $level] >= 0} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pin_x {}
+  set pin_y {}
+  foreach inst [$block getInsts] {
+    if {[string match *u_bank_c*_p*.u_sram.u_macro [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend pin_x [$box xMin]
+      lappend pin_y [$box yMin] [$box yMax]
+    }
+  }
+  if {[llength $pin_x] != 8 * $::env(LANES)} {
+    error "place: found [llength $pin_x] history banks, expected [expr {8 * $::env(LANES)}]"
+  }
+  set centre_x [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$pin_y] + [tcl::mathfunc::max {*}$pin_y]) / 2}]
+
+  # Size the region for the register and its clock gate
+  set members {}
+  set member_area 0.0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_writer\.(w_data\\?\[|u_word_gate\.)} $name]} {
+      lappend members $inst
+      set master [$inst getMaster]
+      set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  if {[llength $members] != 257} {
+    error "place: found [llength $members] word register cells and gate, expected 257"
+  }
+  set row [lindex [$block getRows] 0]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set side [expr {sqrt($member_area / $word_region_density)}]
+  set half_width [expr {int(ceil($side / 2 / $site_width)) * $site_width}]
+  set half_height [expr {int(ceil($side / 2 / $row_height)) * $row_height}]
+  set core [$block getCoreArea]
+  set x0 [expr {[$core xMin] + (($centre_x - $half_width - [$core xMin]) / $site_width) * $site_width}]
+  set y0 [expr {[$core yMin] + (($centre_y - $half_height - [$core yMin]) / $row_height) * $row_height}]
+  set region [odb::dbRegion_create $block word_register]
+  odb::dbBox_create $region $x0 $y0 [expr {$x0 + 2 * $half_width}] [expr {$y0 + 2 * $half_height}]
+  set group [odb::dbGroup_create $region word_register]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "place: word register region %.2f %.2f %.2f %.2f um, %d cells" \
+    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+    [expr {double($x0 + 2 * $half_width) / $dbu}] [expr {double($y0 + 2 * $half_height) / $dbu}] [llength $members]]
+}
+
 # Place once to find the flops
 global_placement -density $place_density -skip_io
 

@@ -99,6 +99,8 @@ set port_buffer       BUFx3_ASAP7_75t_SL
 # Placement
 set place_density     0.70
 set place_pad         1
+set word_region_density 0.5
+set word_region_levels {ulrx_dual}
 
 # Clock tree
 set cts_root_buffer   BUFx12f_ASAP7_75t_L
