@@ -117,10 +117,11 @@ $(BUILD)/5_route.odb: $(STAMPS)/route.sha
 
 # ECO on the routed database
 $(STAMPS)/eco.sha: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$< $(FLOW_SETTINGS) flow/eco.tcl)
+	$(call stamp,$< $(FLOW_SETTINGS) flow/eco.tcl flow/eco_restore.tcl)
 
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.sha
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
+	if [ -f $(BUILD)/5_eco_restore.txt ]; then $(LAYOUT) flow/eco_restore.tcl 2>&1 | tee -a $(LOGS)/5_eco.log; fi
 
 # Fill and final views
 $(STAMPS)/final.sha: $(BUILD)/5_eco.odb FORCE

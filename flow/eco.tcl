@@ -115,17 +115,46 @@ proc eco_round {round} {
 # before its hold repair and at -5.4 ps once routed again. A further round
 # repairs on the extracted wires of the last, until setup keeps its margin,
 # up to eco_rounds rounds.
+# Each round's database is saved, and the best clean round is kept. A repair
+# that changes nothing in the end still strips the wires of the nets it
+# tried, and one such round took the two-lane build from +2.8 to -1.1 ps
+# once those nets were routed again.
+file delete $build/5_eco_restore.txt
+set best_round 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set violations [eco_round $round]
   set setup [worst_slack -max -corner slow]
   set hold [tcl::mathfunc::min {*}[lmap scene {fast shift_slow shift_fast} {worst_slack -min -scene $scene}]]
   puts [format "eco: round %d, setup %.1f ps at SS, hold %.1f ps" $round $setup $hold]
+  write_db $build/5_eco_round$round.odb
+  if {$violations == 0 && $hold >= 0 && ($best_round == 0 || $setup > $best_setup)} {
+    set best_round $round
+    set best_setup $setup
+  }
   if {$violations > 0 || ($setup >= $eco_setup_margin && $hold >= 0)} {
     break
   }
 }
+set last_round [expr {min($round, $eco_rounds)}]
+
+# Hand a better earlier round to the restore step
+if {$best_round > 0 && $best_round != $last_round} {
+  puts [format "eco: round %d kept, setup %.1f ps at SS" $best_round $best_setup]
+  set restore [open $build/5_eco_restore.txt w]
+  puts $restore $best_round
+  close $restore
+  for {set round 1} {$round <= $last_round} {incr round} {
+    if {$round != $best_round} {
+      file delete $build/5_eco_round$round.odb
+    }
+  }
+  exit
+}
 report_stage 5_eco
 write_db $build/5_eco.odb
+for {set round 1} {$round <= $last_round} {incr round} {
+  file delete $build/5_eco_round$round.odb
+}
 if {$violations > 0} {
   error "eco: $violations router violations remain, see 5_eco_drc.rpt"
 }
