@@ -2770,6 +2770,11 @@ module ulrx_tb;
     end
 
     restart_starts_in_a_row();
+    restart_start_behind_held_word('{2, 3, 0, 1}, 0);
+    if (lanes == 1)
+      restart_start_behind_held_word('{1, 0, 3, 2}, 1);
+    else
+      restart_start_behind_held_word('{5, 4, 7, 6}, 1);
   endtask
 
   // Six starts of symbol of carrier 1 on consecutive rx_clk cycles, four groups each, with the report queue empty
@@ -2812,6 +2817,102 @@ module ulrx_tb;
     drain(30000);
     extra_carrier = -1;
     check_drops_once("starts in a row", c, first_window, log_first, drops_before);
+  endtask
+
+  // Spacing restarts at starts of symbol that stage 1 of the writer holds for a cycle, because each completes a word
+  // right behind another word. Two carriers restart twice in a row, so their last starts wait at the FIFO head for
+  // the drop reports and the beats behind them reach the writer on consecutive cycles. A late start of a third
+  // carrier then follows a word of the fourth. When the second restarting carrier is the lower one, its reports
+  // leave first, so its last start follows the other's at once and is held as well, and that carrier streams on
+  // until the windows of this start are released. Each held start begins a new stream, so the windows of its
+  // symbol must be sent whole. The carriers are given in port order.
+  task automatic restart_start_behind_held_word(int order[4], bit second_streams_on);
+    config_t cfg;
+    int starts_twice[4] = '{204, 2396, 2596, 2598};
+    int starts_late[2] = '{300, 2598};
+    int last_together = 2612;
+    int last_late = 4798;
+    int last_second = 5310;
+    int late = order[3];
+    int first_window;
+    int drops_before;
+    int drops_after;
+    int checked = 0;
+    int expected = second_streams_on ? 5 : 1;
+    string also = second_streams_on ? $sformatf(", and carrier %0d's last start held as well", order[1]) : "";
+    $display("PROGRESS: restarts, start of symbol of carrier %0d held in the writer behind a word of carrier %0d, after two restarts of carriers %0d and %0d%s",
+             late, order[2], order[0], order[1], also);
+
+    // Start from both resets, so that every count starts at sample 0
+    pulse_reset(1, 1, minimum_reset_ns);
+    check_ready_after_reset("both");
+
+    // Configure four groups at +511 on the restarting carriers and one group at offset 0 on the late one
+    for (int p = 0; p < 4; p++) begin
+      int c = order[p];
+      if (p == 2)
+        continue;
+      default_config(cfg);
+      for (int r = 0; r < RBS; r++)
+        cfg.map[r] = (c == late) ? 0 : r % 4;
+      for (int g = 0; g < 4; g++) begin
+        cfg.offsets[g] = (c == late) ? 0 : 511;
+        cfg.steps[g] = rng.range(0, 65535);
+      end
+      start_phase(c, 1.0, 0.0);
+      put_packet(c, 1, 1, 1, cfg, cursor[c]);
+    end
+    commit();
+    wait_driver();
+    wait_acks(drops_before);
+
+    // Send one beat of each carrier in turn on every rx_clk cycle up to sample 2,612, then let the carriers that
+    // stream on share the port
+    first_window = model.book.list.size();
+    foreach (order[p]) begin
+      int c = order[p];
+      int last = (c == late) ? last_late : (p == 1 && second_streams_on) ? last_second : last_together;
+      int symbol = 1;
+      amplitude[c] = (c == late) ? -1 : 5000 - 1000 * p;
+      start_phase(c, 0.25, real'(p));
+      for (int sample = 0; sample <= last; sample += 2) begin
+        bit first = 0;
+        if (sample == last_together + 2)
+          spacing[c] = second_streams_on ? 2.0 : 1.0;
+        if (c == late)
+          first = (sample == starts_late[0] || sample == starts_late[1]);
+        else if (p < 2)
+          first = (sample == starts_twice[0] || sample == starts_twice[1] || sample == starts_twice[2]
+                   || sample == starts_twice[3]);
+        stage.push_back(sample_beat(c, first, first ? symbol : rng.range(0, 15), cursor[c]));
+        if (first)
+          symbol++;
+        cursor[c] += spacing[c];
+      end
+    end
+    next_symbol[late] = 3;
+    next_symbol[order[0]] = 5;
+    next_symbol[order[1]] = 5;
+    commit();
+    progress_wait("held start", 5000);
+    drain(30000);
+
+    // Check the windows of the held starts
+    model.resolve(core_cycle, 0);
+    for (int i = first_window; i < model.book.list.size(); i++) begin
+      window_record w = model.book.list[i];
+      if (!((w.carrier == late && w.symbol == 2) || (second_streams_on && w.carrier == order[1] && w.symbol == 4)))
+        continue;
+      checked++;
+      $display("PROGRESS: held start: %s seen %s, %0d of %0d bin beats", w.name(),
+               (w.dut_fate == FATE_NONE) ? "nothing" : model.fate_name(w.dut_fate), w.beats_seen, w.beats.size());
+      if (w.dut_fate != FATE_SENT || w.beats_seen != w.beats.size())
+        fail($sformatf("held start: %s, of the stream that its start began, was not sent whole", w.name()));
+    end
+    if (checked != expected)
+      fail($sformatf("bench: the held starts armed %0d windows, not %0d", checked, expected));
+    read_drops(late, drops_after);
+    $display("PROGRESS: held start: drops field %0d -> %0d", drops_before, drops_after);
   endtask
 
   // Queue positions and window slots
