@@ -287,8 +287,13 @@ of 555 tracks on M3, 314 of 416 on M5 and 144 of 312 on M7 beside the M7
 straps), and 333 of the 341 congested gcell edges of global routing lie
 around the capture registers, none of them over capacity.
 
-The flow sets no region fence, so the placer spreads the units over the band
-and into the channels. ``scripts/region_density.tcl`` measures how full each
+The flow fences one group of cells, in ``ulrx_dual`` only. Each bit of the
+history writer's word register drives the write data pins of all 16 banks in
+both rows, so the register and its clock gate stand in a 14 x 14 um region at
+the centre of the bank pin edges. Without it the placer once pulled the
+register beside bank c0_p0, and placement started 201 ps short at the far
+row (run r39). The placer spreads every other unit over the band and into
+the channels. ``scripts/region_density.tcl`` measures how full each
 region is: the area of the logic cells whose centre lies in the region, over
 the row area of the region that no macro or blockage covers. On the final
 layout of run r07 it gives:
