@@ -757,6 +757,13 @@ round also routes again the nets of any violations that the routing stage
 left (at most 20; more stop that stage), which cleared the one V5 cut
 spacing violation of ``ulrx`` in run r23.
 
+A round can also lose slack. A setup repair that keeps none of its trials
+still strips the wires of the nets that it tried, and routing them again
+took a two-lane layout of run r39 from +2.8 ps after its second round to
+-1.1 ps after the third, with no cell changed. Every round's database is
+therefore saved, and the stage ends with the clean round (no router
+violation, hold met) of the best setup slack.
+
 Bumps
 -----
 
