@@ -1111,6 +1111,63 @@ module ulrx_tb;
       fail("bench: no beat was withdrawn with bin_ready high after bin_valid fell");
 
     reset_core_ingress_closed();
+    reset_core_after_segment_end();
+  endtask
+
+  // Core reset right after the last beat of a segment, then a new stream that begins with a start of symbol. The
+  // scheduler keeps six bits of the last completed segment, and the old stream stops at the end of segment 5 (mod
+  // 64), which lies a few segments into the new symbol's window (first sample 144 or 176). A writer that reported
+  // that old segment after the reset would make the window take the loud old stream's exponent at its arming,
+  // before its own first segment completes, and the quiet window's bins would then be wrong.
+  task automatic reset_core_after_segment_end();
+    int c = 1;
+    int first_window;
+    longint rest;
+    window_record w;
+    string seen;
+
+    // Stop a loud stream on the last beat of segment 5
+    rest = (384 - model.counter[c]) % 4096;
+    if (rest <= 0)
+      rest += 4096;
+    amplitude[c] = -1;
+    start_phase(c, 1.0, 0.0);
+    put_samples(c, int'(rest / 2));
+    commit();
+    wait_driver();
+    wait_core(100);
+    $display("PROGRESS: core reset with carrier %0d stopped at sample %0d, the end of segment %0d", c,
+             model.counter[c], model.counter[c] / 64 - 1);
+    if (model.counter[c] % 4096 != 384)
+      fail($sformatf("bench: carrier %0d stopped at sample %0d, not at the end of segment 5 (mod 64)", c,
+                     model.counter[c]));
+    pulse_reset(1, 0, minimum_reset_ns);
+    check_ready_after_reset("core");
+
+    // Start the quiet new stream with a start of symbol
+    first_window = model.book.list.size();
+    amplitude[c] = 100;
+    start_phase(c, 1.0, 0.0);
+    put_symbol(c);
+    put_samples(c, 40);
+    commit();
+    progress_wait("new stream after the reset", 5000);
+    drain(20000);
+    model.resolve(core_cycle, 0);
+
+    // Check its one window
+    if (model.book.list.size() != first_window + 1) begin
+      fail($sformatf("bench: carrier %0d armed %0d windows after the reset, not 1", c,
+                     model.book.list.size() - first_window));
+      return;
+    end
+    w = model.book.list[first_window];
+    seen = (w.dut_fate == FATE_NONE) ? "nothing" : model.fate_name(w.dut_fate);
+    $display("PROGRESS: %s, exponent %0d: seen %s, %0d of %0d bin beats", w.name(), w.exponent, seen,
+             w.beats_seen, w.beats.size());
+    if (w.dut_fate != FATE_SENT || w.beats_seen != w.beats.size())
+      fail($sformatf("%s: seen %s with %0d of %0d bin beats, expected sent whole", w.name(), seen, w.beats_seen,
+                     w.beats.size()));
   endtask
 
   // Core reset alone while an acknowledge waits at the egress with bin_ready low and a sample beat is offered at
