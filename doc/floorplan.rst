@@ -37,16 +37,17 @@ map on M9 down to the cell rails.
          north-east
 
 The pictures are written by ``make doc-picture LEVEL=ulrx_dual`` and ``make
-doc-picture`` from the final layouts of runs r36 and r37. Macros are green,
+doc-picture`` from the final layouts of runs r40 and r41. Macros are green,
 cells grey, the keep-out purple, the stream pins (west and east edges) cyan
 and the clock, reset and test pins (south edge) red.
 
 Every figure names the run that gave it (records in "Runs"). The layouts
 described are those of runs r24 (``ulrx_dual``) and r25 (``ulrx``), ``make
 signoff`` from a clean checkout of commit ``5b16e25``. The new layouts of
-runs r36 and r37, from the same floorplan, grid and clock scripts with the
-mended RTL, are shown above, and their sign-off figures stand in their run
-records. Figures of earlier
+runs r40 and r41, from the same floorplan, grid and clock scripts with the
+mended RTL and, in ``ulrx_dual``, the word register region (the grey square
+left of the middle), are shown above, and their sign-off figures stand in
+their run records. Figures of earlier
 runs are named where they explain a choice: runs r04 to r12 made the
 released layout of ``ulrx``, whose grid predates the M9 fix described under
 "Power grid", and runs r15 to r23 brought ``ulrx_dual`` to sign-off. Sizes

@@ -18,11 +18,11 @@ Build          ``LANES``  Carriers  SRAMs  Instances    State
 =============  =========  ========  =====  ===========  ========================
 ``ulrx_dual``  2          0 to 7    26     4            released as 2.0 (runs
                                                         r24 and r26) and 2.1;
-                                                        new layout, run r36
+                                                        new layout, run r40
 ``ulrx``       1          0 to 3    13     8            released as 1.0, 2.0
                                                         (runs r25 and r27) and
-                                                        2.1; new layout, runs
-                                                        r37 and r38
+                                                        2.1; new layout, run
+                                                        r41
 =============  =========  ========  =====  ===========  ========================
 
 The figures of these notes come from two runs of ``SIGNOFF_ARGS=--record
@@ -37,23 +37,28 @@ Sign-off state
 --------------
 
 The RTL after release 2.1 mends the scheduler's drop accounting, its issue
-races and the reset order (section "Clocks and resets" below and
-"Micrometer-ULRX interface", section "Resets"). Each build has a new layout
+races, the reset order (section "Clocks and resets" below and
+"Micrometer-ULRX interface", section "Resets") and the spacing restart of a
+start of symbol that the history writer holds. Each build has a new layout
 of it, not yet released, and the outline, keep-out, bump map, ports, pin
-placement and budgets are those of release 2.0. Run r36 (``ulrx_dual``,
-commit ``e98fd69``) and runs r37 and r38 (``ulrx``, commits ``46ebce3`` and
-``e98fd69``) are ``SIGNOFF_ARGS=--record make signoff`` from clean
-checkouts. The figures that differ from release 2.0:
+placement and budgets are those of release 2.0. Run r40 (``ulrx_dual``) and
+run r41 (``ulrx``) are ``SIGNOFF_ARGS=--record make signoff`` from clean
+checkouts of commit ``4b68191``. The figures that differ from release 2.0:
 
 =================================  ======================  ======================
-Figure                             ``ulrx_dual``, run r36  ``ulrx``, run r37
+Figure                             ``ulrx_dual``, run r40  ``ulrx``, run r41
 =================================  ======================  ======================
-setup, ``func``, SS                +8.2 ps                 +9.1 ps
-hold, ``func`` and ``shift``, FF   +6.9 ps                 +6.7 ps
-static drop VDD / VSS              1.70 / 2.22 %           1.83 / 1.58 %
-power at SS, workload              249.3 mW                124.3 mW
-cells in the final layout          166,325                 79,609
+setup, ``func``, SS                +4.5 ps                 +10.0 ps
+hold, ``func`` and ``shift``, FF   +5.7 ps                 +6.8 ps
+setup, ``shift``, SS               +291.9 ps               +307.7 ps
+static drop VDD / VSS              1.72 / 2.03 %           1.82 / 1.48 %
+power at SS, workload              247.1 mW                124.6 mW
+cells in the final layout          159,361                 79,449
 =================================  ======================  ======================
+
+The worst setup path of the new ``ulrx_dual`` layout runs from the memory
+test's enable register to the write data of bank ``u_bank_c4_p1``, and it
+rests on the SRAM's typical view (section "Estimates").
 
 The rest of these notes gives release 2.0's figures.
 
