@@ -318,6 +318,10 @@ Reset                  Effect
                        ``bin_valid`` falls and all windows, acknowledges and
                        configurations are lost. ``s_axis_tready`` is low while
                        the FIFO is in reset. Every carrier's stream restarts.
+                       A beat accepted after ``core_rst_n`` falls, or still
+                       in the ingress FIFO then, may or may not reach the
+                       core. An acknowledge or drop report that such a beat
+                       causes may leave until ``bin_valid`` falls.
 ``rx_rst_n`` alone     the ingress receiver and the ingress FIFO are reset,
                        and beats in the FIFO are lost. The core keeps running
                        and keeps every window already issued to a lane. Every
